@@ -77,16 +77,21 @@ model:
 faults:
 	python3 scripts/plant_faults.py run
 
-# full placement and routing on several seeds side by side
+# full placement and routing on several seeds side by side. Each seed is a
+# stage of its own, routed again only when the netlist, the LPF, the
+# floorplan or its command changes; the checks after it always run.
 PNR_PREPLACE ?= constraints/floorplan.py
+PNR_INPUTS   := $(BUILD)/synth/outbox_top.json $(LPF) $(PNR_PREPLACE)
 pnr: $(BUILD)/synth/outbox_top.json
 	mkdir -p $(BUILD)/pnr
 	for seed in $(SEEDS); do \
-	  ( nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --router router2 --seed $$seed \
+	  $(STAGE) --stamp $(BUILD)/pnr/seed$$seed.stamp --inputs $(PNR_INPUTS) \
+	    --outputs $(BUILD)/pnr/seed$$seed.rc $(BUILD)/pnr/seed$$seed.log -- sh -c \
+	    "nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --router router2 --seed $$seed \
 	      $(if $(PNR_PREPLACE),--pre-place $(PNR_PREPLACE)) \
 	      --textcfg $(BUILD)/pnr/seed$$seed.config --report $(BUILD)/pnr/seed$$seed.json \
-	      --write $(BUILD)/pnr/seed$$seed.routed.json --log $(BUILD)/pnr/seed$$seed.log ; \
-	    echo $$? > $(BUILD)/pnr/seed$$seed.rc ) & \
+	      --write $(BUILD)/pnr/seed$$seed.routed.json --log $(BUILD)/pnr/seed$$seed.log > /dev/null 2>&1; \
+	    echo \$$? > $(BUILD)/pnr/seed$$seed.rc" & \
 	done; wait
 	python3 scripts/plot_placement.py $(BUILD)/pnr/seed$(firstword $(SEEDS)).routed.json $(BUILD)/pnr/placement.png
 	status=0; for seed in $(SEEDS); do \
