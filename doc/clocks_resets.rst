@@ -135,12 +135,13 @@ payload registers have no reset. The loader waits 1 ms for the
 synthesizer to power up and then writes its seven-word image, 137 clk_osc
 cycles (5.5 us) per word, about 38 us in all. It then waits for the
 synthesizer's lock-detect to stay high for 100 us and raises
-``synth_locked_core``. If lock does not come within 10 ms, it writes the
-image again. The PHYs leave reset 10 ms after osc_rst. Once a port has
-been down for 100 us with a good transmit clock (``tx_good_core``), port
-control drops its TX hold. The port comes up no sooner than 32 core cycles
-later, once it is enabled, its receive clock is alive and its PHY interrupt
-is clear, and drops its RX hold then.
+``synth_locked_core``. If lock does not come within 10 ms of the end of
+the image, it writes the image again. The PHYs leave reset 10 ms after
+osc_rst. Once a port has been down for 100 us, port control drops its TX
+hold as soon as the transmit clock is good (``tx_good_core``). The port
+comes up no sooner than 32 core cycles later, once it is enabled, its
+receive clock is alive and its PHY interrupt is clear, and drops its RX
+hold then.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -445,7 +445,8 @@ Found by the models and in later work
        commands while the port is down or flushing and a doorbell then
        completes its entries with link down; every other refusal lasts a
        few cycles. ``host_ready`` falls with 9 or fewer entries free in any
-       queue, which legal traffic never reaches.
+       queue, which no stream of messages reaches (a stream of unpaired
+       halves at the full bus rate does).
      - top tests ``queue_port_down`` (port 1 rung 1, 20 and 50 us after
        port 0 went down ten messages into a 110-message stream: first
        frames 1.530, 1.514 and 1.514 us after the doorbells, all 110 port-0

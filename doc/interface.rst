@@ -52,7 +52,8 @@ complete when they return (specification, "Host bus", gives the edges on an idle
 The card drives ``host_d`` only from the second edge of a read until the
 edge at which the read completes, and releases it in the following cycle.
 The host must therefore leave one idle cycle after a read before it drives
-``host_d`` for a write.
+``host_d`` for a write. A read may follow a read with no idle cycle. The
+idle cycle is needed only before a write.
 
 Example: a write at edge 10, then a read of the completion ring presented at
 edge 11. The card samples the read at edge 11, drives ``host_ready`` low
@@ -113,10 +114,10 @@ either.
 Two 32-bit writes pair into one 64-bit entry when they go to the two halves
 of one 64-bit word and no other write or read to the core comes between
 them. Accesses to host-side registers between the halves do not break the
-pair. A lone half waits for its partner for at most 16 cycles in which the
-card can take writes, and then goes on alone. The pool merges a lone half
-into its word, so the bytes that arrive are the same either way. Writes to
-registers ignore the byte enables.
+pair. A partner that comes within 15 cycles in which the card can take
+writes pairs with the held half. After 16 such cycles the half goes on
+alone. The pool merges a lone half into its word, so the bytes that arrive
+are the same either way. Writes to registers ignore the byte enables.
 
 Address map
 -----------
@@ -139,9 +140,10 @@ Range                    Access     Contents
 0x210000 - 0x2100FF      read/write global registers
 ======================== ========== ======================================
 
-Reads of a write-only range return zero. Writes to a read-only range or to
-an unmapped address are dropped and counted in ``BUS_ERRORS``. Reads of an
-unmapped address return zero.
+Writes to a read-only range or register, or to an unmapped address (an
+offset that the register tables do not list included), are dropped and
+counted in ``BUS_ERRORS``. Reads of a write-only range or register
+(``DOORBELL``) and of an unmapped address return zero at the fourth edge.
 
 Port registers
 --------------
@@ -166,20 +168,25 @@ Offset Name             Access Domain Contents
                                       error into the next data word, all
                                       eight bytes enabled, that the host
                                       writes to this port; [2] the same
-                                      for a single-bit error (bit 1 wins
-                                      if both are pending); bits 1 and 2
-                                      read as zero, and every write also
-                                      sets the enable from bit 0
+                                      for a single-bit error. If both are
+                                      pending, the next full word takes
+                                      the double-bit error and the
+                                      single-bit request is dropped. Bits
+                                      1 and 2 read as zero, and every
+                                      write also sets the enable from
+                                      bit 0
 0x18   STATUS           R      core   [1:0] port state (0 down, 1 flushing,
                                       2 up); [2] link good;
                                       [3] receive clock alive;
                                       [4] transmit clock good
                                       (synthesizer loaded and locked,
                                       and clk_tx running);
-                                      [15:8] last port-down cause
-                                      (bit 8 receive clock lost, 9 link
-                                      silent, 10 PHY interrupt, 11 lock
-                                      lost or clk_tx stopped, 12
+                                      [15:8] the causes present in the
+                                      cycle the port last left the up
+                                      state, one bit each, so several can
+                                      be set (bit 8 receive clock lost, 9
+                                      link silent, 10 PHY interrupt, 11
+                                      lock lost or clk_tx stopped, 12
                                       disabled by host or host reset)
 0x1C   TIMEOUT          R/W    core   [15:0] retransmit timeout in us
                                       (reset 100; a value below 4 is
@@ -294,7 +301,10 @@ Offset Name             Access Domain Contents
 0x18   SYNTH_CONTROL    R/W    core   [0] write 1 to reload the
                                       synthesizer image, which takes all
                                       four ports down until lock returns;
-                                      [1] loader busy
+                                      [1] loader busy, from a board reset
+                                      or a reload write until the
+                                      lock-detect has been high for
+                                      100 us
 0x1C   MDIO             R/W    core   write: [31] start, [30] read,
                                       [29:25] PHY address, [24:20]
                                       register, [15:0] write data (a start
@@ -495,9 +505,9 @@ testbench.
      - They become one entry with both halves' byte enables. With all eight
        enabled the pool writes the word whole, without reading it.
      - host unit, ``packing``; ``r2_halves``
-   * - The two halves of one pool word, not paired (the partner comes more
-       than 16 cycles later, after another core access, or interleaved with
-       another port)
+   * - The two halves of one pool word, not paired (the partner comes
+       after the held half has gone on alone, after another core access, or
+       interleaved with another port)
      - Each half is its own entry with its own byte enables, and the pool
        merges it into the word by a read-modify-write, so the word holds
        both halves whichever came first. Two writes to the same bytes leave
@@ -505,6 +515,11 @@ testbench.
        count each entry once.
      - pool unit, half-word writes two per word and partial writes one to
        eight cycles after a write to the same word; ``r2_halves``
+   * - A pool error and the completion of its message
+     - A message's pool-error completion can be written before its aborted
+       frame has left the line, because the engine gives the frame up once
+       the builder has read it.
+     - none
    * - A read of a pool word racing its write
      - The host cannot read pool words. A read of a data aperture returns
        zero at the fourth edge and waits for nothing. Inside the port, the

@@ -66,8 +66,8 @@ copy in block RAM, and the 72 port counters (18 per port). Each counter is
 an 8-bit flip-flop counter whose carry a scanner folds into a 24-bit upper
 word in block RAM. Every signal between the core registers and a port
 passes a register at the boundary, so the decode of a write never shares a
-path with the route to a port. A setting, enable, inject or ``EPOCH``
-write pulse reaches its port one core cycle after the edge at which the
+path with the route to a port. A setting, enable or ``EPOCH`` write
+pulse reaches its port one core cycle after the edge at which the
 register file takes the write (one cycle later than without the boundary
 register), and ``TAIL``, ``STATUS``, ``EPOCH`` and the event pulses are one
 cycle older when they are read or counted.
@@ -94,7 +94,10 @@ count per entry.
 Its command path takes data writes, descriptor writes and doorbells.
 Doorbell processing checks each submitted entry and appends it to its
 destination's queue. The segment packer serves the 16 queues in turn and
-offers frames of up to four segments to the window engine. The completion
+offers frames of up to four segments to the window engine. On a port busy
+with another destination, a new message waits behind the frames already
+opened on that port, six full frames (53 us) at most, and behind any
+replays, which go first. The completion
 writer retires entries in ring order as their counts reach zero and sends
 each entry's completion word to the host slave. A two-entry register slice
 (``command_slice`` in ``outbox_port``) sits between the dispatcher and the
@@ -248,7 +251,8 @@ from its output register at edge 2. Those nine address bits are sampled in
 fabric flip-flops rather than in the I/O cells, and their budget is in the
 host bus timing document ("Budget"). ``host_d`` is released after edge 4
 and ``host_ready`` returns high at edge 5, which is why the host leaves one
-idle cycle after a read. A read of state behind logic in reset waits after
+idle cycle after a read before a write. A read may follow a read with no
+idle cycle. A read of state behind logic in reset waits after
 edge 2 with ``host_ready`` low until that logic is back, and then completes
 as a delayed read (interface document, "Resets and the bus").
 
@@ -279,7 +283,9 @@ One host edge after the toggle has passed its synchronizer the data is
 taken into the read register, and at the next edge it is on the pins with
 ``host_ready``.
 
-On an idle card a settings read completes at edge 27 or 28. The queue
+On an idle card every core register read but a counter's completes at
+edge 27 or 28 (``TAIL``, ``STATUS``, ``EPOCH`` and the global core
+registers answer like settings). The queue
 entry written at edge 6 (50 ns) is first sampled by the core at an edge 0
 to 13.3 ns later. Five core edges after that (two synchronizer flops, Gray
 decode, RAM read, capture) it is in the queue's output buffer. The
@@ -341,8 +347,8 @@ their own port's queue.
 Queue depths
 ~~~~~~~~~~~~
 
-A port queue must hold the largest backlog that legal traffic builds, so
-that ``host_ready``, which falls on any queue, never falls for it. The
+A port queue must hold the largest backlog that messages build, so that
+``host_ready``, which falls on any queue, does not fall for them. The
 worst case is a burst of one-byte messages rung one by one to one port at
 the full bus rate. Each is three entries (a lone data half, the packed
 descriptor and the doorbell) that the bus delivers in 3.75 core cycles and
@@ -353,10 +359,17 @@ frame's round trip, long enough to drain the queue. The backlog is
 therefore at most ``128 x 1.75 = 224`` entries, and with the 9 entries of
 slack below the ``host_ready`` limit a port queue needs 233. It is 512
 deep, the depth of one block RAM, which at 92 bits takes three blocks.
+An unpaired half is an entry of its own, and the host may write data in
+any order and as often as it likes, so single writes at the full bus rate
+bring one port 100 M entries per second, more than its ring's one per core
+cycle. A stream of unpaired halves to one port at the full bus rate
+outruns its ring, so that port's queue fills and ``host_ready`` falls, for
+every port, until it drains. No write is lost.
+
 The register queue holds accesses that wait for earlier port writes. A
 write there completes on the bus at once and a read holds the bus until
 its answer. Writes that wait there are the register writes the host sends
-while a port's backlog drains. The queue takes 7 of them before
+while a port's backlog drains. The queue takes at least 7 of them before
 ``host_ready`` falls, and a longer run of register writes behind a
 backlog holds ``host_ready`` low only until the backlog is gone, 224
 entries in at most 672 core cycles (9 us).
@@ -373,9 +386,16 @@ one-segment message of under 96 bytes cost the ring at most 6 cycles
 the idle-port figure below plus 80 ns, 1.63 us, within the 2 us of the
 requirements, whatever the other ports carry. Before it is taken, the
 doorbell can wait on the bus. ``host_ready`` falls only for a queue within
-9 entries of full, which legal traffic never reaches, and a read of core
-state holds the bus until its answer, which waits for every port's
-backlog to drain (at most 9 us behind a burst of 128 one-byte messages).
+9 entries of full, which a stream of unpaired halves to another port at the
+full bus rate reaches ("Queue depths"). In simulation 8,192 single writes
+at the full bus rate to the low halves of one port's data words made about
+550 writes wait with ``host_ready`` low for about 5,000 host cycles, and a
+256-byte message rung on an idle port in the middle of the stream had its
+first frame 1.55 us after its doorbell was presented. The doorbell's wait
+for ``host_ready`` behind such a stream rests on that measurement and is
+not derived here. A read of core state also holds the bus until its answer,
+which waits for every port's backlog to drain (at most 9 us behind a burst
+of 128 one-byte messages).
 
 Slot allocation
 ---------------
@@ -621,17 +641,19 @@ still filling keep their slots.
 
 The port is down once the engine and the ring have both finished, and its
 TX and RX sides are then held in reset, which also empties its TX and ack
-FIFOs. Once it has been down for 100 us with a good transmit clock
-(synthesizer loaded and locked, ``clk_tx`` running), port control releases
-its TX side. The release reaches the TX FIFO's write side about ten core
-cycles later. The port comes back up, with its settings kept, no sooner
+FIFOs. Once it has been down for 100 us, port control releases its TX side
+as soon as the transmit clock is good (synthesizer loaded and locked,
+``clk_tx`` running). The release reaches the TX FIFO's write side about
+ten core cycles later. The port comes back up, with its settings kept, no sooner
 than 32 core cycles (427 ns) after the release, once it is enabled, its
 receive clock runs and the PHY's interrupt is clear, and once these
 conditions have held for eight core cycles with its starting bit shown
 (see "Units"). It then releases its RX side, advances the epoch and syncs
 every destination again. A port enabled long after its hold-down has its
 TX side out of reset already and comes up eight core cycles after the
-enable reaches it.
+enable reaches it. After ``clk_tx`` has stopped for 150 us, the port comes
+back about 2 us after the clock runs again (the watchdog's 1.2 us and the
+start).
 
 Reset of one clock domain alone
 -------------------------------
@@ -716,9 +738,9 @@ has stopped. The reset holds the MAC and both sides of the TX FIFO, and the
 builder's words are discarded meanwhile, so the builder can finish and a
 flush can drain. A lost lock or a stopped ``clk_tx`` also takes every port
 down, and the TX reset that it caused ends only after port control has held
-the port down. A down port's TX side leaves reset once the port has been
-down for 100 us with a good transmit clock, at least 32 core cycles before
-the port goes up. The builder is idle then, because the flush waited for
+the port down. A down port's TX side leaves reset when port control
+releases it ("Port down and flush"), at least 32 core cycles before the
+port goes up. The builder is idle then, because the flush waited for
 it and nothing is offered while the port is down, so no TX reset ends while
 a frame is being written into the FIFO. A TX reset that ended in mid-frame
 would let the frame's tail leave with a good FCS, because the MAC cannot
@@ -816,7 +838,10 @@ ECC_UNCORRECTED  pool words returned to the builder with the answer
 LINK_DOWNS       changes from up to flushing, for   one cycle after the change
                  any cause
 TX_FRAMES        frames the MAC ended, data, sync   after the last FCS byte,
-                 and aborted                        crossed from clk_tx
+                 and aborted                        crossed from clk_tx. A frame
+                                                    that ends within a few
+                                                    clk_tx cycles of a TX reset
+                                                    may go uncounted.
 TX_ABORTS        frames the MAC ended with an       as TX_FRAMES
                  inverted FCS (pool error or FIFO
                  underrun)
@@ -876,14 +901,13 @@ in mid-frame, and drops the rest of that frame. That frame is counted in
 ``TX_ABORTS`` but is not a pool error. The far end never acks it, so it is
 replayed after the timeout.
 
-Writing 1 to ``CONTROL`` bit 1 (bit 2) marks the next full write that the
-pool accepts after the register write has reached the core. Bit 0 must be
-written as 1 with it, because every ``CONTROL`` write also sets the
-enable. A double
-error flips data bits 0 and 1 of the stored word, a single error data bit
-0. Partial writes do not take the mark. Only the host writes the pool, so
-the error lands in the next paired data word that the host writes to that
-port.
+Writing 1 to ``CONTROL`` bit 1 (bit 2) marks the next full data word
+(all eight bytes enabled) that the host writes to that port after the
+``CONTROL`` write, because the bits are applied on the host side as the
+write is taken. Bit 0 must be written as 1 with it, because every
+``CONTROL`` write also sets the enable. A double error flips data bits 0
+and 1 of the stored word, a single error data bit 0. Partial writes do not
+take the mark.
 
 Budgets
 -------
@@ -1239,9 +1263,10 @@ engine_flush_done           engine pipeline, queues and walker drained,
                                    every frame in flight failed
 ring_flush_done             ring   every submitted descriptor completed
 tx_hold, rx_hold            ctrl   to the clock unit's reset generators;
-                                   ``tx_hold`` falls once the port has
-                                   been down 100 us with a good transmit
-                                   clock, and ``rx_hold`` as it goes up
+                                   ``tx_hold`` falls when the transmit
+                                   clock is good once the port has been
+                                   down 100 us, and ``rx_hold`` as it
+                                   goes up
 synth_locked                board  transmit clock good
                                    (``tx_good_core``, synthesizer loaded
                                    and locked and ``clk_tx`` running)

@@ -79,7 +79,7 @@ pipeline-model faults.
 | utilization | 58,188 logic cells (70 %), 40,916 flip-flops, 143 block RAMs (69 %), 1,203 LUT RAM slices, 2 PLLs, 132 I/O | runs/pnr-5dbc1ac |
 | every crossing synchronized and bounded in the routed delays | 24 of 24 clock pairs within their bound on all four seeds; the five host queues are listed in the clock and reset plan | runs/pnr-5dbc1ac, doc/clocks_resets.rst |
 | pin and bank plan | 132 pins, three voltage sides, clock pins on PCLKT and PLL inputs, checked against the Trellis database | doc/pin_plan.rst, `make pins` |
-| 2 us from doorbell to first frame on an idle port | 1.52 to 1.59 us on every port, 1 and 16 segments, 100 % and 70 % bus (`latency`); 1.52 to 1.53 us behind one to eight entries rung on another port (`cross_latency`); 1.52 to 1.54 us behind 8 to 100 one-byte messages rung one by one on another port (`cross_latency_short`, 2.014 to 8.546 us in release 1.0); 1.46 to 1.58 us behind a flood of lone half-word writes to another port (`queue_lone_halves`); 1.53 to 1.54 us while another port is down with the host writing to it (`queue_port_down`); 1.63 us worst case behind any traffic on other ports by the specification's derivation | runs/release-1.1, doc/specification.rst |
+| 2 us from doorbell to first frame on an idle port | 1.52 to 1.59 us on every port, 1 and 16 segments, 100 % and 70 % bus (`latency`); 1.52 to 1.53 us behind one to eight entries rung on another port (`cross_latency`); 1.52 to 1.54 us behind 8 to 100 one-byte messages rung one by one on another port (`cross_latency_short`, 2.014 to 8.546 us in release 1.0); 1.46 to 1.58 us behind a flood of lone half-word writes to another port (`queue_lone_halves`); 1.53 to 1.54 us while another port is down with the host writing to it (`queue_port_down`); 1.63 us worst case behind any traffic on other ports once the doorbell is taken, by the specification's derivation; a stream of unpaired halves to another port can hold the doorbell on the bus first (1.55 us from the doorbell presented, measured once) | runs/release-1.1, doc/specification.rst |
 | goodput at 1 % frame loss, four ports, 16 destinations each | 2.019 Gb/s (one-segment messages), 2.225 Gb/s (16 segments) in the reference model's timed mode | runs/goodput |
 | 70 % host bus with one-segment messages | 2.038 Gb/s of one-segment messages with the bus held to 70 % (`r12_bus_rate`, 16,000 messages per port) | runs/release-1.1 |
 | back-to-back 1 KB frames on one port | 64 frames 8,880.0 ns apart, 922.5 Mb/s of segment data (`r14_line_rate`) | runs/release-1.1 |
