@@ -44,21 +44,25 @@ module board_mdio (
 
   always_ff @(posedge clk_core or posedge core_rst) begin
     if (core_rst) begin
-      request_core  <= 1'b0;
-      read_held     <= 1'b0;
-      phy_held      <= '0;
-      register_held <= '0;
-      wdata_held    <= '0;
-      rdata         <= '0;
+      request_core <= 1'b0;
+      rdata        <= '0;
     end else if (!busy && req) begin
-      request_core  <= 1'b1;
+      request_core <= 1'b1;
+    end else if (request_core && ack_core) begin
+      request_core <= 1'b0;
+      if (read_held) rdata <= rdata_osc;
+    end
+  end
+
+  // The fields have no reset. A core reset can clear the request after the
+  // engine's synchronizer has caught it, and the engine then still runs
+  // that frame, so the fields must stay the ones the host asked for.
+  always_ff @(posedge clk_core) begin
+    if (!busy && req) begin
       read_held     <= read;
       phy_held      <= phy_address;
       register_held <= register_address;
       wdata_held    <= wdata;
-    end else if (request_core && ack_core) begin
-      request_core <= 1'b0;
-      if (read_held) rdata <= rdata_osc;
     end
   end
 

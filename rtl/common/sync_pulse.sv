@@ -4,10 +4,10 @@
 // The two sides may be reset apart. For three destination cycles after its
 // reset the destination takes the source's toggle as it stands and gives no
 // pulse, so a reset of the destination alone never turns a toggle left set
-// by earlier events into a new one. A source pulse whose toggle reaches the
-// destination in those three cycles is not passed on. A reset of the source
-// clears its toggle, so the source's reset must reset the destination too,
-// as every user here does (board_ctrl: osc_rst also resets the core).
+// by earlier events into a new one. A toggle that the destination samples
+// at the first edge after that reset is taken as the start and is not passed
+// on. A reset of the source clears its toggle, so it must reset the
+// destination too, as it does here (board_ctrl: osc_rst also resets the core).
 module sync_pulse (
   input  logic src_clk,
   input  logic src_rst,
