@@ -193,9 +193,19 @@ not-locked until their sources cross again, the LEDs go dark and every TX
 and RX reset asserts through the hold registers. The 25 MHz side carries
 on. A load in progress completes, and an MDIO frame in flight runs to its
 end, with ``mdio_busy`` high from the reset until the engine is idle, so
-its result is never taken for a later request. ``tick_1us`` may give one
-early pulse just after core_rst ends, because its toggle is reset on the
-25 MHz side only.
+its result is never taken for a later request.
+
+The 1 us tick and the transmit-clock-stopped event cross in toggles
+(``sync_pulse``) whose source is reset by osc_rst and whose destination is
+reset by core_rst. For three core cycles after core_rst ends the
+destination gives no pulse, and it takes the toggle that it samples at the
+first of them as its starting value, so a toggle left set by earlier ticks
+or stops is never taken for a new event. An event that reaches it during
+the reset or at that first edge is lost. The first tick after a core
+reset may therefore be missed, never early, and a transmit clock that
+stops meanwhile sets no ``IRQ_STATUS`` bit 10, although port control still
+sees it through ``tx_good_core``. A reset of the source clears its toggle,
+which is safe only because osc_rst resets the core as well.
 
 A lost synthesizer lock (low for 1 us) or a stopped transmit clock asserts
 all four TX resets. A stopped receive clock asserts only its own port's RX
@@ -310,9 +320,10 @@ the largest delay of a pair is below the smallest bound among that pair's
 crossings, every crossing of the pair meets its bound. When it is not, the
 reported path names the crossing to look at, and that crossing's own bound
 decides. The column "OOC" gives the figure from the out-of-context run of
-``board_ctrl``, which was made before the TX holds crossed into clk_osc, so
-their row has none. ``make pnr`` runs ``scripts/check_crossings.py`` on
-every seed's report.
+``board_ctrl``, which was made before the TX holds crossed into clk_osc and
+before the transmit-clock-stopped event was added, so those two rows have
+none. ``make pnr`` runs ``scripts/check_crossings.py`` on every seed's
+report.
 
 In the routed runs the only crossings over their bound have been releases
 of ``core_rst``, which used to reach the FIFOs' reset synchronizers straight
@@ -337,136 +348,189 @@ the core reset through its own clk_core copy, ``core_rst_host``, set with
 ``core_down_sync`` and the host queues' read-side resets so that the placer can put
 it by them.
 
+The last column of each table says what a reset of one side does to the
+crossing while the other side runs on. The clk_osc side is never reset
+alone, because osc_rst also resets the core through ``core_reset``, and a
+pin has no reset, so the ``board_ctrl`` column speaks of a core, TX or RX
+reset. "Follows" means that the destination restarts from its
+synchronizer's reset value and takes the source's value within two of its
+own cycles after its reset ends. "Both clear" marks a crossing whose two
+sides reset each other, so either reset restarts both and drops whatever
+was in flight.
+
 ``board_ctrl``:
 
-=============== ============== =============================== ================================== ======== =======
-From            To             What                            Synchronizer                       Bound    OOC
-=============== ============== =============================== ================================== ======== =======
-board_rst_n pin clk_osc        board reset                     ``osc_reset`` (sync_reset)         40 ns    \-
-osc_rst, PLL    clk_core       core reset request              ``core_reset`` (sync_reset) and    13.3 ns  2.30 ns
-LOCK                                                           16-cycle hold
-PLL LOCK        clk_core       core_locked_core                ``core_lock_sync`` (sync_bit)      \-       \-
-clk_osc         clk_core       1 us tick                       ``tick_sync`` (sync_pulse)         13.3 ns  2.30 ns
-clk_osc         clk_core       synthesizer loaded and locked   ``synth_locked_sync`` (sync_bit)   13.3 ns  2.30 ns
-clk_osc         clk_core       transmit clock good and receive ``tx_good_sync``,                  13.3 ns  2.30 ns
-                               clocks alive (five independent  ``rx_alive_sync``
-                               bits)
-clk_osc         clk_core       loader busy and acknowledge     ``loader_busy_to_core``,           13.3 ns  2.30 ns
-                                                               ``loader_ack_sync``
-clk_core        clk_osc        loader restart request          ``loader_request_sync``            40 ns    1.61 ns
-clk_core        clk_osc        port TX holds (4 bits)          ``tx_hold_sync`` (sync_bit)        40 ns    not run
-clk_core        clk_osc        MDIO request, and read, PHY,    ``mdio.request_sync``, fields held 40 ns    1.61 ns
-                               register and write data
-clk_osc         clk_core       MDIO acknowledge, engaged, and  ``mdio.ack_sync``,                 13.3 ns  2.30 ns
-                               read data                       ``mdio.engaged_sync``, data held
-phy_int_n pins  clk_core       PHY interrupts (independent)    ``phy_irq_sync`` (sync_bit)        \-       \-
-synth_lock pin  clk_osc        lock-detect                     ``synth_lock_sync``, 1 us / 100 us \-       \-
-                                                               filter
-mdio pin        clk_osc        MDIO read data                  ``mdio.input_sync``, sampled 40 ns \-       \-
-                                                               before MDC rises
-clk_tx          clk_osc        heartbeat                       ``tx_monitor.heartbeat_sync``      40 ns    1.06 ns
-clk_rx[p]       clk_osc        heartbeat                       ``rx_monitor.heartbeat_sync``      40 ns    1.05 ns
-clk_osc         clk_tx,        heartbeat divider reset         ``watched_reset`` (sync_reset)     8 ns     2.39 ns
-                clk_rx[p]
-clk_core,       clk_tx         TX reset request of port p      ``g_port_reset[p].tx_reset``       8 ns     2.28 ns
-clk_osc                                                        (sync_reset)
-clk_core,       clk_rx[p]      RX reset request of port p      ``g_port_reset[p].rx_reset``       8 ns     2.39 ns
-clk_osc                                                        (sync_reset)
-=============== ============== =============================== ================================== ======== =======
+================= ========= ========================== ============================== ======= ======= ==========================
+From              To        What                       Synchronizer                   Bound   OOC     In a reset of the
+                                                                                                      other side
+================= ========= ========================== ============================== ======= ======= ==========================
+board_rst_n pin   clk_osc   board reset                ``osc_reset`` (sync_reset)     40 ns   \-      \-
+osc_rst, PLL LOCK clk_core  core reset request         ``core_reset`` (sync_reset)    13.3 ns 2.30 ns asserted by osc_rst
+                                                       and 16-cycle hold
+PLL LOCK          clk_core  core_locked_core           ``core_lock_sync`` (sync_bit)  \-      \-      core reset: 0, follows
+clk_osc           clk_core  1 us tick                  ``tick_sync`` (sync_pulse)     13.3 ns 2.30 ns core reset: no pulse for
+                                                                                                      three cycles, first tick
+                                                                                                      may be lost, never early
+clk_osc           clk_core  transmit clock stopped     ``tx_stopped_sync``            13.3 ns not run core reset: no false
+                            event                      (sync_pulse)                                   event, a stop during the
+                                                                                                      reset is lost
+clk_osc           clk_core  synthesizer loaded and     ``synth_locked_sync``          13.3 ns 2.30 ns core reset: 0, follows
+                            locked                     (sync_bit)
+clk_osc           clk_core  transmit clock good and    ``tx_good_sync``,              13.3 ns 2.30 ns core reset: 0, follows
+                            receive clocks alive (five ``rx_alive_sync``
+                            independent bits)
+clk_osc           clk_core  loader busy and            ``loader_busy_to_core``,       13.3 ns 2.30 ns core reset: 0, follows, a
+                            acknowledge                ``loader_ack_sync``                            load in progress runs on
+clk_core          clk_osc   loader restart request     ``loader_request_sync``        40 ns   1.61 ns core reset: request drops,
+                                                                                                      a load in progress runs on
+clk_core          clk_osc   port TX holds (4 bits)     ``tx_hold_sync`` (sync_bit,    40 ns   not run core reset: all held
+                                                       resets to 1)
+clk_core          clk_osc   MDIO request, and read,    ``mdio.request_sync``,         40 ns   1.61 ns core reset: request drops,
+                            PHY, register and write    fields held                                    a frame in flight runs to
+                            data                                                                      its end
+clk_osc           clk_core  MDIO acknowledge, engaged, ``mdio.ack_sync``,             13.3 ns 2.30 ns core reset: busy until the
+                            and read data              ``mdio.engaged_sync``                          engine is idle, the result
+                                                       (resets to 1), data held                       is dropped
+phy_int_n pins    clk_core  PHY interrupts             ``phy_irq_sync`` (sync_bit)    \-      \-      core reset: 0, follows
+                            (independent)
+synth_lock pin    clk_osc   lock-detect                ``synth_lock_sync``, 1 us /    \-      \-      \-
+                                                       100 us filter
+mdio pin          clk_osc   MDIO read data             ``mdio.input_sync``, sampled   \-      \-      \-
+                                                       40 ns before MDC rises
+clk_tx            clk_osc   heartbeat                  ``tx_monitor.heartbeat_sync``  40 ns   1.06 ns a TX reset leaves the
+                                                                                                      divider running
+clk_rx[p]         clk_osc   heartbeat                  ``heartbeat_sync`` in          40 ns   1.05 ns an RX reset leaves the
+                                                       ``g_rx_monitor[p].rx_monitor``                 divider running
+clk_osc           clk_tx,   heartbeat divider reset    ``watched_reset`` in each      8 ns    2.39 ns osc_rst only
+                  clk_rx[p]                            monitor (sync_reset)
+clk_core, clk_osc clk_tx    TX reset request of port p ``g_port_reset[p].tx_reset``   8 ns    2.28 ns asserted by a core reset
+                                                       (sync_reset)
+clk_core, clk_osc clk_rx[p] RX reset request of port p ``g_port_reset[p].rx_reset``   8 ns    2.39 ns asserted by a core reset
+                                                       (sync_reset)
+================= ========= ========================== ============================== ======= ======= ==========================
 
-``host_slave`` (one instance; ``p`` is the port, ``i`` one of five events):
+``host_slave`` (one instance; ``p`` is the port, ``i`` one of six events):
 
-=============== ============== =============================== ============================================== ========
-From            To             What                            Synchronizer                                   Bound
-=============== ============== =============================== ============================================== ========
-host_rst_n      host_clk       host reset                      ``host_reset_sync`` (sync_reset)               10 ns
-pin, host PLL
-LOCK
-host_rst_n      clk_core       host reset, starts the ports'   ``host_reset_at_core_sync`` (sync_reset)       13.3 ns
-pin, host PLL                  cleanup
-LOCK
-clk_core        host_clk       core in reset                   ``core_down_sync`` (sync_reset)                10 ns
-                               (``core_rst_host``)
-clk_core        host_clk       cleanup in progress             ``cleanup_sync`` (sync_bit, resets to 1)       10 ns
-                               (``host_reset_core``)
-clk_core        host_clk       completion producer index of    ``port_counts[p].producer_sync`` (sync_count,  10 ns
-                               port p, 8 bits, moved with the  Gray)
-                               write of its entry
-clk_core        host_clk       freed-slot count of port p, 16  ``port_counts[p].freed_sync`` (sync_count,     10 ns
-                               bits                            Gray)
-clk_core        host_clk       port state changes and lock     ``event_counts[i].event_sync`` (sync_count,    10 ns
-                               lost, a 2-bit count each        Gray)
-clk_core        host_clk       core PLL and synthesizer locked ``lock_sync`` (sync_bit)                       10 ns
-                               (independent bits)
-host_clk        clk_core       port queue p write pointer, 10  ``port_queues[p].queue.wr_ptr_sync`` (Gray)    10 ns
-                               bits
-clk_core        host_clk       port queue p read pointer, 10   ``port_queues[p].queue.fetch_ptr_sync`` (Gray) 10 ns
-                               bits
-host_clk,       clk_core,      port queue p reset, from either ``port_queues[p].queue.rd_reset_sync``,        13.3 ns,
-clk_core        host_clk       side, from its request register ``port_queues[p].queue.wr_reset_sync``         10 ns
-                                                               (sync_reset)
-host_clk        clk_core       ring data, descriptor and       ``port_queues[p].queue.storage``, 512 x 92 in  order
-                               doorbell writes of port p       three DP16KD
-host_clk        clk_core       register queue write pointer,   ``register_queue.wr_ptr_sync`` (Gray)          10 ns
-                               5 bits
-clk_core        host_clk       register queue read pointer, 5  ``register_queue.fetch_ptr_sync`` (Gray)       10 ns
-                               bits
-host_clk,       clk_core,      register queue reset, from      ``register_queue.rd_reset_sync``,              13.3 ns,
-clk_core        host_clk       either side, from its request   ``register_queue.wr_reset_sync`` (sync_reset)  10 ns
-                               register
-host_clk        clk_core       core register writes and read   ``register_queue.storage``, 16 x 117 in LUT    order
-                               requests with the four ports'   RAM
-                               push counts
-clk_core        host_clk       register read answer            ``answer_sync`` (toggle, sync_bit)             10 ns
-clk_core        host_clk       register read data, 32 bits     held, launched with the toggle                 10 ns
-clk_core        host_clk       completion words of the four    ``completions.crossing``, 16 entries in LUT    order
-                               ports with producer indices     RAM (async_fifo, Gray pointers), into the
-                                                               512 x 32 DP16KD written and read on host_clk
-=============== ============== =============================== ============================================== ========
+========== ======== ============================= ======================================= ======= =========================
+From       To       What                          Synchronizer                            Bound   In a reset of the
+                                                                                                  other side
+========== ======== ============================= ======================================= ======= =========================
+host_rst_n host_clk host reset (pin low or host   ``host_reset_sync`` (sync_reset)        10 ns   \-
+                    PLL unlocked)
+host_rst_n clk_core host reset, starts the ports' ``host_reset_at_core_sync``             13.3 ns core reset: untouched
+                    cleanup                       (sync_reset)
+clk_core   host_clk core in reset                 ``core_down_sync`` (sync_reset)         10 ns   host reset: untouched
+                    (``core_rst_host``)
+clk_core   host_clk cleanup in progress           ``cleanup_sync`` (sync_bit,             10 ns   either reset: 1 until the
+                    (``host_reset_core``)         resets to 1)                                    ports' cleanup ends
+clk_core   host_clk freed-slot count of port p,   ``port_counts[p].freed_sync``           10 ns   either reset: host count
+                    16 bits                       (sync_count, Gray)                              held at 0 until the
+                                                                                                  cleanup ends, then counts
+                                                                                                  frees from there
+clk_core   host_clk six events, a 2-bit count     ``event_counts[i].event_sync``          10 ns   both clear, no false
+                    each: state changes of        (sync_count, Gray)                              event, one during the
+                    ports 0 to 3 (i = 0 to 3),                                                    reset is lost
+                    lock lost (4), transmit
+                    clock stopped (5)
+clk_core   host_clk core PLL and synthesizer      ``lock_sync`` (sync_bit)                10 ns   core reset: 0 until the
+                    locked (independent bits)                                                     core is back; host reset:
+                                                                                                  0, follows
+host_clk   clk_core port queue p write pointer,   ``port_queues[p].queue.wr_ptr_sync``    10 ns   both clear
+                    10 bits                       (Gray)
+clk_core   host_clk port queue p read pointer,    ``port_queues[p].queue.fetch_ptr_sync`` 10 ns   both clear
+                    10 bits                       (Gray)
+host_clk   clk_core port queue p reset from the   ``port_queues[p].queue.rd_reset_sync``  13.3 ns resets the core side
+                    host side                     (sync_reset)
+clk_core   host_clk port queue p reset from the   ``port_queues[p].queue.wr_reset_sync``  10 ns   resets the host side,
+                    core side                     (sync_reset)                                    which holds all five
+                                                                                                  queues
+host_clk   clk_core ring data, descriptor and     ``port_queues[p].queue.storage``, 512 x order   both clear, entries
+                    doorbell writes of port p     92 in three DP16KD                              dropped
+host_clk   clk_core register queue write          ``register_queue.wr_ptr_sync`` (Gray)   10 ns   both clear
+                    pointer, 5 bits
+clk_core   host_clk register queue read           ``register_queue.fetch_ptr_sync``       10 ns   both clear
+                    pointer, 5 bits               (Gray)
+host_clk   clk_core register queue reset from     ``register_queue.rd_reset_sync``        13.3 ns resets the core side
+                    the host side                 (sync_reset)
+clk_core   host_clk register queue reset from     ``register_queue.wr_reset_sync``        10 ns   resets the host side,
+                    the core side                 (sync_reset)                                    which holds all five
+                                                                                                  queues
+host_clk   clk_core core register writes and      ``register_queue.storage``, 16 x 117    order   both clear, entries
+                    read requests with the four   in LUT RAM                                      dropped
+                    ports' push counts
+clk_core   host_clk register read answer          ``answer_sync`` (toggle,                10 ns   both clear; core reset:
+                                                  sync_bit)                                       the read is asked again;
+                                                                                                  host reset: the answer is
+                                                                                                  dropped
+clk_core   host_clk register read data, 32 bits   held, launched with the toggle          10 ns   as the answer
+clk_core   host_clk completion FIFO write         ``completions.crossing.wr_ptr_sync``    10 ns   both clear
+                    pointer, 5 bits               (Gray)
+host_clk   clk_core completion FIFO read          ``completions.crossing.fetch_ptr_sync`` 10 ns   both clear
+                    pointer, 5 bits               (Gray)
+clk_core   host_clk completion FIFO reset from    ``completions.crossing.rd_reset_sync``  10 ns   resets the host side
+                    the core side                 (sync_reset)
+host_clk   clk_core completion FIFO reset from    ``completions.crossing.wr_reset_sync``  13.3 ns resets the core side
+                    the host side                 (sync_reset)
+clk_core   host_clk completion words of the       ``completions.crossing.storage``, 16 x  order   both clear; the host side
+                    four ports, each with its     49 in LUT RAM, into the 512 x 32                zeroes all 512 entries
+                    port's producer index         DP16KD written and read on host_clk             and its producer copies
+========== ======== ============================= ======================================= ======= =========================
 
 Each port (``g_port[p].port``):
 
-=============== ============== =============================== ============================================== ========
-From            To             What                            Synchronizer                                   Bound
-=============== ============== =============================== ============================================== ========
-clk_core        clk_tx         TX FIFO write pointer, 10 bits  ``mac_tx.frame_fifo.wr_ptr_sync`` (Gray)       8 ns
-clk_tx          clk_core       TX FIFO read pointer, 10 bits   ``mac_tx.frame_fifo.fetch_ptr_sync`` (Gray)    8 ns
-clk_core,       clk_tx,        TX FIFO reset, from either      ``mac_tx.frame_fifo.rd_reset_sync``,           8 ns,
-clk_tx          clk_core       side, from its request register ``mac_tx.frame_fifo.wr_reset_sync``            13.3 ns
-clk_core        clk_tx         frame bytes with end markers    ``mac_tx.frame_fifo.storage``, 512 x 36 in one order
-                                                               DP16KD read through its output register
-clk_core        clk_tx         complete frames written, 11     ``mac_tx.frame_count_sync`` (sync_count, Gray) 8 ns
-                               bits                            decoded over two cycles
-clk_tx          clk_core       frame sent, frame aborted       ``mac_tx.frame_cross``, ``mac_tx.abort_cross`` 8 ns
-                                                               (mac_event_cross, 4-bit Gray count)
-clk_rx[p]       clk_core       ack FIFO write pointer, 10 bits ``ack_parser.record_fifo.wr_ptr_sync`` (Gray)  8 ns
-clk_core        clk_rx[p]      ack FIFO read pointer, 10 bits  ``ack_parser.record_fifo.fetch_ptr_sync``      8 ns
-                                                               (Gray)
-clk_rx[p],      clk_core,      ack FIFO reset, from either     ``ack_parser.record_fifo.rd_reset_sync``,      13.3 ns,
-clk_core        clk_rx[p]      side, from its request register ``ack_parser.record_fifo.wr_reset_sync``       8 ns
-clk_rx[p]       clk_core       ack records, two 36-bit words   ``ack_parser.record_fifo.storage``, 512 x 36   order
-                               each                            in one DP16KD
-clk_core        clk_rx[p]      local MAC, source node and node ``ack_parser.config_sync`` (sync_bit)          8 ns
-                               base (77 bits, quasi-static)
-clk_rx[p]       clk_core       good frame, bad frame, ack      ``ack_parser.good_cross``,                     8 ns
-                               overrun, accepted ack           ``ack_parser.bad_cross``,
-                                                               ``ack_parser.overrun_cross``,
-                                                               ``ack_parser.activity_cross``
-                                                               (mac_event_cross)
-=============== ============== =============================== ============================================== ========
+========= ========= =========================== ========================================= ======= =========================
+From      To        What                        Synchronizer                              Bound   In a reset of the
+                                                                                                  other side
+========= ========= =========================== ========================================= ======= =========================
+clk_core  clk_tx    TX FIFO write pointer, 10   ``mac_tx.frame_fifo.wr_ptr_sync`` (Gray)  8 ns    both clear
+                    bits
+clk_tx    clk_core  TX FIFO read pointer, 10    ``mac_tx.frame_fifo.fetch_ptr_sync``      8 ns    both clear
+                    bits                        (Gray)
+clk_core  clk_tx    TX FIFO reset from the core ``mac_tx.frame_fifo.rd_reset_sync``       8 ns    resets the TX side
+                    side                        (sync_reset)
+clk_tx    clk_core  TX FIFO reset from the TX   ``mac_tx.frame_fifo.wr_reset_sync``       13.3 ns resets the core side, so
+                    side                        (sync_reset)                                      the builder's words are
+                                                                                                  discarded
+clk_core  clk_tx    frame bytes with end        ``mac_tx.frame_fifo.storage``, 512 x 36   order   both clear, words
+                    markers                     in one DP16KD read through its output             dropped
+                                                register
+clk_core  clk_tx    complete frames written,    ``mac_tx.frame_count_sync`` (sync_count,  8 ns    both clear with the FIFO
+                    11 bits                     Gray) decoded over two cycles
+clk_tx    clk_core  frame sent, frame aborted   ``mac_tx.frame_cross``,                   8 ns    both clear with the FIFO,
+                                                ``mac_tx.abort_cross`` (mac_event_cross,          no false event, one in
+                                                4-bit Gray count)                                 flight is lost
+clk_rx[p] clk_core  ack FIFO write pointer, 10  ``ack_parser.record_fifo.wr_ptr_sync``    8 ns    both clear
+                    bits                        (Gray)
+clk_core  clk_rx[p] ack FIFO read pointer, 10   ``ack_parser.record_fifo.fetch_ptr_sync`` 8 ns    both clear
+                    bits                        (Gray)
+clk_rx[p] clk_core  ack FIFO reset from the     ``ack_parser.record_fifo.rd_reset_sync``  13.3 ns resets the core side
+                    receive side                (sync_reset)
+clk_core  clk_rx[p] ack FIFO reset from the     ``ack_parser.record_fifo.wr_reset_sync``  8 ns    resets the receive side
+                    core side                   (sync_reset)
+clk_rx[p] clk_core  ack records, two 36-bit     ``ack_parser.record_fifo.storage``, 512   order   both clear, records
+                    words each                  x 36 in one DP16KD                                dropped
+clk_core  clk_rx[p] local MAC, source node and  ``ack_parser.config_sync`` (sync_bit)     8 ns    reset with the receive
+                    node base (77 bits,                                                           side, which takes the
+                    quasi-static)                                                                 settings again
+clk_rx[p] clk_core  good frame, bad frame, ack  ``ack_parser.good_cross``,                8 ns    both clear with the FIFO,
+                    overrun, accepted ack       ``ack_parser.bad_cross``,                         no false event, one in
+                                                ``ack_parser.overrun_cross``,                     flight is lost
+                                                ``ack_parser.activity_cross``
+                                                (mac_event_cross)
+========= ========= =========================== ========================================= ======= =========================
 
 Each side of an ``async_fifo`` sends its reset to the other side's
 synchronizer through a register of its own (``write_reset_request``,
 ``read_reset_request``), set by that side's reset and released on its own
-clock. Its only load is the far synchronizer, next to which the placer
-puts it, so the crossing is a short hop whatever drives the FIFO's resets.
-The release takes one more edge of the source clock. Each side's
-synchronizer gives separate copies for the RAM port and its pointer, for
-the flags and for the user (``WR_USER_RESETS``, ``RD_USER_RESETS``): three
-for the MAC's read side and four for the ack parser's receive side. The
-ack FIFO also registers its RAM write port (``WRITE_REG``) and publishes
-its write pointer a cycle later, so the pointer never covers a word before
-the RAM holds it.
+clock. Its only load is the far synchronizer, next to which the placer puts
+it, so the crossing is a short hop whatever drives the FIFO's resets. The
+release takes one more edge of the source clock, so a side whose clock has
+stopped holds both sides in reset. Each side's synchronizer gives separate
+copies for the RAM port and its pointer, for the flags and for the user
+(``WR_USER_RESETS``, ``RD_USER_RESETS``): three for the MAC's read side and
+four for the ack parser's receive side. The ack FIFO also registers its RAM
+write port (``WRITE_REG``) and publishes its write pointer a cycle later,
+so the pointer never covers a word before the RAM holds it.
 
 The ack parser's settings cross without a handshake. The receive side is
 held in reset whenever the port is down, so settings written then have
