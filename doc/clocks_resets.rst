@@ -387,8 +387,9 @@ clk_core          clk_osc   loader restart request     ``loader_request_sync``  
 clk_core          clk_osc   port TX holds (4 bits)     ``tx_hold_sync`` (sync_bit,    40 ns   not run core reset: all held
                                                        resets to 1)
 clk_core          clk_osc   MDIO request, and read,    ``mdio.request_sync``,         40 ns   1.61 ns core reset: request drops,
-                            PHY, register and write    fields held                                    a frame in flight runs to
-                            data                                                                      its end
+                            PHY, register and write    fields held, not reset                         the fields stay, so a
+                            data                                                                      request already caught
+                                                                                                      runs as asked, to its end
 clk_osc           clk_core  MDIO acknowledge, engaged, ``mdio.ack_sync``,             13.3 ns 2.30 ns core reset: busy until the
                             and read data              ``mdio.engaged_sync``                          engine is idle, the result
                                                        (resets to 1), data held                       is dropped
