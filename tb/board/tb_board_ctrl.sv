@@ -7,6 +7,10 @@ module tb_board_ctrl;
   localparam real   OSC_PERIOD       = 40.0;
   localparam real   CORE_PERIOD      = 40.0 / 3.0;
   localparam int    TEST_PHY         = 5;
+  localparam int    SWEEP_LAST_NS    = 200;
+  localparam int    SWEEP_STEP_NS    = 5;
+  localparam int    SWEEP_REGISTER   = 9;
+  localparam int    CHECK_REGISTER   = 10;
 
   `include "synth_image.svh"
 
@@ -207,6 +211,22 @@ module tb_board_ctrl;
     `WAIT_FOR(!mdio_busy, 40_000.0, "MDIO completion")
   endtask
 
+  // frames on the wire as {opcode, PHY, register, data}
+  logic [27:0] mdio_frames [$];
+
+  always @(phy.frame_end) mdio_frames.push_back(phy.last_frame);
+
+  function automatic string frame_text(input logic [27:0] frame);
+    string operation;
+    case (frame[27:26])
+      2'b01:   operation = "write";
+      2'b10:   operation = "read";
+      default: operation = "bad opcode";
+    endcase
+    return $sformatf("%s PHY %0d register %0d data 0x%04h", operation, frame[25:21], frame[20:16],
+                     frame[15:0]);
+  endfunction
+
   realtime t_release;
   realtime t_stop;
   realtime t_dead;
@@ -214,6 +234,16 @@ module tb_board_ctrl;
   logic    heartbeat_before;
   int      frames_before;
   int      words_before;
+  int      frame_errors_before;
+  logic [27:0] sweep_frame;
+  logic [27:0] check_write;
+  logic [27:0] check_read;
+  logic [15:0] sweep_register_before;
+  logic        request_caught;
+  logic        request_taken;
+  int      sweep_runs = 0;
+  int      sweep_frames_sent = 0;
+  int      sweep_window_hits = 0;
 
   initial begin
     // power-on
@@ -442,13 +472,86 @@ module tb_board_ctrl;
     repeat (10) @(posedge clk_core);
     check(tx_rst == 4'h0 && rx_rst == 4'h0, "port resets held after board reset");
 
+    // Core PLL lock lost at each delay after an MDIO write is taken. The
+    // engine may send the frame or drop it, but a frame it sends must be
+    // exactly the one requested. The window that matters is about 80 ns
+    // wide, from the request synchronizer's first stage catching the
+    // request to the engine taking it, and the sweep must land in it.
+    for (int loss_delay = 0; loss_delay <= SWEEP_LAST_NS; loss_delay += SWEEP_STEP_NS) begin
+      sweep_runs++;
+      sweep_frame = {2'b01, 5'(TEST_PHY), 5'(SWEEP_REGISTER), 16'hC000 | 16'(loss_delay)};
+      sweep_register_before = phy.registers[SWEEP_REGISTER];
+      frame_errors_before   = phy.frame_errors;
+      mdio_frames.delete();
+
+      @(posedge clk_core);
+      mdio_req   <= 1'b1;
+      mdio_read  <= 1'b0;
+      mdio_phy   <= sweep_frame[25:21];
+      mdio_reg   <= sweep_frame[20:16];
+      mdio_wdata <= sweep_frame[15:0];
+      @(posedge clk_core);
+      mdio_req   <= 1'b0;
+      mdio_read  <= 1'bx;
+      mdio_phy   <= 5'bx;
+      mdio_reg   <= 5'bx;
+      mdio_wdata <= 16'hXXXX;
+      #(loss_delay);
+      request_caught = dut.mdio.request_sync.meta || dut.mdio.request_sync.stable;
+      request_taken  = dut.mdio.state != dut.mdio.MDIO_IDLE;
+      if (request_caught && !request_taken) sweep_window_hits++;
+      dut.core_pll.lose_lock = 1'b1;
+      #2_000;
+      dut.core_pll.lose_lock = 1'b0;
+
+      // core back, engine idle
+      `WAIT_FOR(dut.pll_locked, 5_000.0, "PLL relock in the MDIO sweep")
+      `WAIT_FOR(!core_rst, 2_000.0, "core_rst release in the MDIO sweep")
+      `WAIT_FOR(!mdio_busy, 40_000.0, "mdio_busy clear after the core reset")
+      check(mdio_frames.size() <= 1,
+            $sformatf("lock lost %0d ns after an MDIO write: %0d frames sent", loss_delay,
+                      mdio_frames.size()));
+      foreach (mdio_frames[i])
+        check(mdio_frames[i] == sweep_frame,
+              $sformatf("lock lost %0d ns after an MDIO write: sent %s, requested %s", loss_delay,
+                        frame_text(mdio_frames[i]), frame_text(sweep_frame)));
+      check(phy.frame_errors == frame_errors_before,
+            $sformatf("lock lost %0d ns after an MDIO write: malformed frame", loss_delay));
+      check(phy.registers[SWEEP_REGISTER] ==
+            (mdio_frames.size() != 0 ? sweep_frame[15:0] : sweep_register_before),
+            $sformatf("lock lost %0d ns after an MDIO write: PHY register %0d is 0x%04h",
+                      loss_delay, SWEEP_REGISTER, phy.registers[SWEEP_REGISTER]));
+      if (mdio_frames.size() != 0) sweep_frames_sent++;
+
+      // fresh write and read
+      check_write = {2'b01, 5'(TEST_PHY), 5'(CHECK_REGISTER), ~sweep_frame[15:0]};
+      check_read  = {2'b10, check_write[25:0]};
+      mdio_frames.delete();
+      mdio_access(1'b0, 5'(CHECK_REGISTER), check_write[15:0]);
+      mdio_access(1'b1, 5'(CHECK_REGISTER), 16'h0000);
+      check(mdio_rdata == check_write[15:0],
+            $sformatf("lock lost %0d ns after an MDIO write: later read 0x%04h, wrote 0x%04h",
+                      loss_delay, mdio_rdata, check_write[15:0]));
+      check(mdio_frames.size() == 2 && mdio_frames[0] == check_write && mdio_frames[1] == check_read,
+            $sformatf("lock lost %0d ns after an MDIO write: %0d frames for a later write and read",
+                      loss_delay, mdio_frames.size()));
+    end
+    $display("MDIO sweep: lock lost at %0d delays, %0d in the synchronizer window, %0d frames sent",
+             sweep_runs, sweep_window_hits, sweep_frames_sent);
+    check(sweep_window_hits > 0, "MDIO sweep never lost lock between synchronizer and engine");
+    check(sweep_frames_sent > 0 && sweep_frames_sent < sweep_runs,
+          "MDIO sweep did not cover both a dropped and a sent frame");
+    cycle_tx_holds();
+    repeat (10) @(posedge clk_core);
+    check(tx_rst == 4'h0 && rx_rst == 4'h0, "port resets held after the MDIO sweep");
+
     if (errors != 0) $fatal(1, "tb_board_ctrl: FAIL, %0d errors", errors);
     $display("tb_board_ctrl: PASS");
     $finish;
   end
 
   initial begin
-    #2_000_000;
+    #8_000_000;
     $fatal(1, "tb_board_ctrl: FAIL, time-out");
   end
 endmodule
@@ -465,6 +568,8 @@ module tb_mdio_phy #(
   logic [15:0] registers [32];
   int          frames = 0;
   int          frame_errors = 0;
+  logic [27:0] last_frame;
+  event        frame_end;
   logic        drive = 1'b0;
   logic        drive_value = 1'b1;
   realtime     last_rise = 0.0;
@@ -524,13 +629,17 @@ module tb_mdio_phy #(
         end
         @(posedge mdc);
         #(OUTPUT_DELAY) drive = 1'b0;
+        last_frame = {opcode, phy_address, register_address, data};
         frames++;
+        -> frame_end;
       end else if (opcode == 2'b01) begin
         for (int i = 1; i >= 0; i--) begin next_bit(value); turnaround[i] = value; end
         if (turnaround != 2'b10) frame_errors++;
         for (int i = 15; i >= 0; i--) begin next_bit(value); data[i] = value; end
         if (phy_address == 5'(ADDRESS)) registers[register_address] = data;
+        last_frame = {opcode, phy_address, register_address, data};
         frames++;
+        -> frame_end;
       end else begin
         frame_errors++;
       end
