@@ -40,6 +40,9 @@ unit-common:
 	iverilog -g2012 -o $(BUILD)/common/tb_sync_count.vvp rtl/common/sync_bit.sv rtl/common/sync_count.sv \
 	  tb/common/tb_sync_count.sv
 	vvp -n $(BUILD)/common/tb_sync_count.vvp
+	iverilog -g2012 -o $(BUILD)/common/tb_sync_pulse.vvp rtl/common/sync_bit.sv rtl/common/sync_pulse.sv \
+	  tb/common/tb_sync_pulse.sv
+	vvp -n $(BUILD)/common/tb_sync_pulse.vvp
 
 unit-%:
 	$(MAKE) -C tb/$* $(lastword $(subst :, ,$(filter $*:%,$(UNIT_TESTS)))) BUILD=$(abspath $(BUILD))/$*

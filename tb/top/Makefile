@@ -66,6 +66,7 @@ CI_TESTS := \
   mdio:$(FAST) \
   interrupts:$(FAST) \
   irq_tx_clock:$(FAST) \
+  core_reset_tx_stopped:$(FAST) \
   phy_irq:$(FAST) \
   synth_reload:$(FAST) \
   settings:$(FAST) \

@@ -451,6 +451,7 @@ module tb_top;
   `include "top_queue_read_order.sv"
   `include "top_queue_core_reset_read.sv"
   `include "top_queue_resets.sv"
+  `include "top_core_reset_tx.sv"
 
   initial begin
     string name;
@@ -519,6 +520,7 @@ module tb_top;
       "queue_read_order":  test_queue_read_order();
       "queue_core_reset_read": test_queue_core_reset_read();
       "queue_resets":      test_queue_resets();
+      "core_reset_tx_stopped": test_core_reset_tx_stopped();
       default:             fail($sformatf("unknown test %s", name));
     endcase
     finish_test();

@@ -86,7 +86,7 @@ pipeline-model faults.
 | recovery within 1 ms of a silent link, a stopped receive or transmit clock, a lost lock or a PHY interrupt | completions in order with link down inside the budget (`r6_link_loss`, `tx_clock_stop`, `synth_lock_loss`, `phy_irq`, `synth_reload`) | tb/top/README.md |
 | no transfer accepted while the logic behind it is in reset, every access completed once | writes and reads of state in reset wait with host_ready low and complete once (`reset_core`, `reset_host`, `reset_core_release`, `queue_core_reset_read`, `queue_resets`, host unit bench); the core takes writes again 141.8 us after a core reset (`reset_core_timing`), as the interface now derives | tb/top/README.md, doc/interface.rst |
 | completion entries read whole | every read of an entry being written returns the old or the new word (`torn_completion`, host unit test `torn_reads`) | runs/host-queues |
-| counters, interrupts, MDIO, synthesizer reload, settings | every port counter against the reference model's and the PHY models' counts (`statistics`), every `IRQ_STATUS` cause (`interrupts`, `irq_tx_clock`), every PHY address (`mdio`), settings reach a down port before its next port-up, enabled or not (`settings`), acks under 64 bytes counted as runts (`ack_length`) | tb/top/README.md |
+| counters, interrupts, MDIO, synthesizer reload, settings | every port counter against the reference model's and the PHY models' counts (`statistics`), every `IRQ_STATUS` cause (`interrupts`, `irq_tx_clock`) and no bit 10 from a core reset after clk_tx stops (`core_reset_tx_stopped`), every PHY address (`mdio`), settings reach a down port before its next port-up, enabled or not (`settings`), acks under 64 bytes counted as runts (`ack_length`) | tb/top/README.md |
 | Murphi models of the protocol and the window engine pipeline | eight configurations pass (36,256 to 3,959,376 states, 1 to 136 s each); twelve counterexamples run as top-level scripts; all planted faults of `make -C murphi faults` are shown, `fault-stale-new-frame` and `fault-line-overrun` included | runs/model, murphi/README.md |
 | line coverage of the RTL by the top-level bench | 99.1 % of 2,970 lines, target 90 % | runs/release-1.1 |
 | smoke test on the synthesized netlist | 65 of 65 checks on the synthesized netlist of 5dbc1ac | runs/release-1.1 |

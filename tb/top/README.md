@@ -72,6 +72,7 @@ against that list.
 | `mdio` | a clause 22 write and read of every PHY address through the `MDIO` register, a second start while busy ignored, busy for at least a frame, absent PHYs read as the pull-up, the data of the last read kept across a write, and the frames on the bus and the PHY registers checked against the starts |
 | `interrupts` | every cause of `IRQ_STATUS` but bit 10 raised (completions, port state changes, core reset, lost lock), seen masked, alone enabled and with only the others enabled on `host_irq_n`, and cleared, the sticky bits by writing ones and completion pending only by `COMP_CONSUMER` |
 | `irq_tx_clock` | bit 10: clk_tx stops while the synthesizer stays locked; the bit is set without bit 9, stays after the clock returns and clears by writing one |
+| `core_reset_tx_stopped` | clk_tx stopped for 10 us and run again, bit 10 set with exactly one transmit-clock-stopped event in the core and on the host side, and cleared by writing 0x400; then the core PLL loses lock for 2 us with only bit 10 enabled: bit 8 is set, bit 10 stays clear, neither side sees an event and host_irq_n stays high; done once after one stop and once after two |
 | `phy_irq` | a PHY interrupt on port 2 while its acks are held and the other ports carry traffic: its six messages complete with link down in ring order within 1 ms, the other ports never go down, the port stays down while the interrupt is asserted and comes back with its settings and carries traffic |
 | `synth_reload` | a reload through `SYNTH_CONTROL` in mid-traffic: busy right after the write, all four ports down with the lock-lost cause, one load of seven words, every message completed in ring order (ok or link down), the ports back with their settings, the lock-lost and state-change bits set |
 | `settings` | `LOCAL_MAC`, `PEER_MAC`, `NODE_IDS` and `EPOCH` written while the port is up read back at once, frames sent while it stays up keep the old values and their acks are used, and after the next port-down the port-up syncs and sends with the new values and the written epoch plus one; then settings written to the enabled port while a PHY interrupt has held it down for 150 us are in its first frames after the port-up |
@@ -128,7 +129,10 @@ while its lock stays (`synth_running`). `tx_probe` counts, per port, the
 releases of the TX reset and those that come while the builder is in the
 middle of a frame in the TX FIFO. It looks into `outbox_port`, so the
 Makefile builds it in (`TX_PROBE`) only when the RTL list holds that file,
-and the netlist build leaves it out.
+and the netlist build leaves it out. The same define lets
+`core_reset_tx_stopped` count the transmit-clock-stopped pulses that
+`board_ctrl` hands to the core and that the host slave takes from its
+crossing.
 
 ## Latency
 
