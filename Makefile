@@ -20,6 +20,7 @@ test: lint pins report-selftest unit refmodel tb synth pack faults
 report-selftest:
 	python3 scripts/report_pnr.py --selftest
 	python3 scripts/check_rx_delays.py --selftest
+	python3 scripts/check_host_pins.py --selftest
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --timescale 1ns/1ps -Irtl/board $(RTL) $(PRIMS) --top-module outbox_top
@@ -100,6 +101,12 @@ pnr: $(BUILD)/synth/outbox_top.json
 	  python3 scripts/check_rx_delays.py $(BUILD)/pnr/seed$$seed.routed.json --config $(BUILD)/pnr/seed$$seed.config \
 	    > $(BUILD)/pnr/seed$$seed.rx_delays.txt || status=1; \
 	  tail -1 $(BUILD)/pnr/seed$$seed.rx_delays.txt; \
+	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/pnr/seed$$seed.routed.json --run tb/host/pin_delays.py \
+	    > $(BUILD)/pnr/seed$$seed.pin_delays.txt 2> $(BUILD)/pnr/seed$$seed.pin_delays.log \
+	    || { status=1; echo "seed $$seed: pin_delays.py failed, see seed$$seed.pin_delays.log"; }; \
+	  python3 scripts/check_host_pins.py $(BUILD)/pnr/seed$$seed.pin_delays.txt \
+	    > $(BUILD)/pnr/seed$$seed.host_pins.txt || status=1; \
+	  tail -1 $(BUILD)/pnr/seed$$seed.host_pins.txt; \
 	done; python3 scripts/report_pnr.py $(BUILD)/pnr $(SEEDS) || status=1; exit $$status
 
 # the full set, judged against the known-failure list like the short set

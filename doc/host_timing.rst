@@ -44,8 +44,9 @@ wide.
 Figures
 -------
 
-I/O cell figures come from the Project Trellis timing database for speed
-grade 7, which is what nextpnr uses. nextpnr treats the global clock network
+I/O cell, block RAM, slice and LUT figures come from the Project Trellis
+timing database for speed grade 7, which is what nextpnr uses, and where the
+database gives three values the largest is taken. nextpnr treats the global clock network
 as ideal and reports no delay from the clock pin to the I/O cells, so that
 figure is assumed. Every figure marked *assumed* must be checked against the
 host's data sheet, the ECP5 data sheet and the board layout.
@@ -63,9 +64,11 @@ OREG clock to IOLDO                                1.109 ns        Trellis, spee
                                                                    seed 1
 block RAM address setup and hold                   0.189, 0.093 ns Trellis, speed 7
 block RAM array output, clock to output            5.05 ns         Trellis, speed 7
-address pin (after the input buffer) to the        3.26 ns         nextpnr, whole
-completion RAM address and the fabric address                      design routed,
-flip-flops, with setup, routed, largest                            seed 1
+slice flip-flop setup of DI, M and CE, of LSR      0, 0.356 ns     Trellis, speed 7
+LUT4, any input to F                               0.208 ns        Trellis, speed 7
+address pin (after the input buffer) to the        in each run     nextpnr, every
+completion RAM and the fabric registers, routed,   record          routed seed of
+with LUTs, worst against its limit                                 ``make pnr``
 clock pin to I/O cells through the primary clock   1.5-2.5 ns      *assumed*
 tree, after the input buffer
 same with the deskew PLL on W25 (residual phase    -0.3 to +0.3 ns *assumed*
@@ -105,10 +108,10 @@ output setup at the host: clock + 1.109 +      -0.85 ns         2.70 ns
 1.794 + 0.8 + 0.3, needed by 10 - 3.0
 output hold at the host: clock + 1.109 + 1.520 4.56 ns          1.53 ns
 + 0.5 - 0.3, needed after 1.0
-setup of the nine address bits taken in the    4.12 ns          1.09 ns
-fabric and by the completion RAM: data there
-by 4.0 + 1.352 + 3.26 = 8.61 ns, needed by 10
-+ clock
+setup of the nine address bits taken in the    7.38 ns less     4.348 ns less
+fabric and by the completion RAM: data there   path and setup   path and setup
+by 4.0 + 1.352 + path + setup, needed by 10 +
+clock
 hold of the same bits: data changes from 1.0   -1.71 ns or      1.84 ns
 + 1.228 ns plus the routing (zero taken),      more with the
 needed after clock + 0.093                     routing
@@ -130,24 +133,60 @@ PLL is not locked. nextpnr places it on the lower-right PLL
 (``X124/Y94/EHXPLL_LR``) and derives ``clk_host`` at 100 MHz from the pin's
 constraint, and the whole design packs with it (``make synth pack``).
 
-With the PLL every path but one keeps at least 1.5 ns of margin. The setup
-of the nine fabric-sampled address bits keeps 1.09 ns on seed 1 of the
-routed design, where the longest of their routes (A[7] to the RAM) takes
-3.07 ns, and 0.84 ns on seed 2 (A[3] to the RAM, 3.32 ns). The figure depends on where the placer puts the completion RAM,
-which nothing constrains. On seeds 1 and 2 of the design with the reset
-hold-off the longest route (A[7] to the RAM) takes 3.75 and 3.17 ns and
-leaves about 0.41 and 0.99 ns. The nine pins sit in rows 44 to 50, and in both
-routings of this pin plan the RAM went to block RAM row 70, some 20 to 26
-rows below them. On the first of those routings the longest route took
-4.03 ns and left 0.13 ns, and on the earlier pin plan 0.75 and 0.24 ns were
-left. That is thin for a figure built on the assumed 4.0 ns host output
-delay, so it must be checked on every routed run (``make -C tb/host
-pin-delays ROUTED=...``).
+With the PLL every path with a fixed figure keeps at least 1.5 ns of
+margin. The setup of the nine address bits depends on the routing. At the
+edge that samples a request they reach three kinds of register: the read
+address of the completion RAM, their own fabric flip-flops (``a_pin_port``
+and ``a_pin_entry``) and a few registers of the request decode. Synthesis
+turns three of the 64-entry index tables on A[7:2] into ROMs, takes the
+address register into each and maps it as LUTs in front of a register, so
+those decode registers take A[7:2] from the pins through one to three
+LUTs. From the input buffer to the register, routing and LUTs together
+must therefore take at most
+
+    10 - 0.3 - 4.0 - 1.352 - setup = 4.348 ns - setup,
+
+which is the period less the early PLL clock, the host's assumed output
+delay and the input buffer. Each LUT adds 0.208 ns, and the setup depends on
+the register input:
+
+============================================ ======== =================
+Register input                               Setup    Limit on the path
+============================================ ======== =================
+completion RAM read address (DP16KD ADB)     0.189 ns 4.159 ns
+flip-flop data (DI or M) and clock enable    0 ns     4.348 ns
+flip-flop local set and reset (LSR)          0.356 ns 3.992 ns
+============================================ ======== =================
+
+For example, a decode register behind three LUTs and 3.3 ns of routing is
+reached after 3.3 + 3 x 0.208 = 3.92 ns and keeps 0.42 ns of margin. Every
+figure here rests on the assumed 4.0 ns host output delay, and the limit
+moves with it one for one.
+
+The floorplan fixes the completion RAM at ``X120/Y46``, the block RAM site
+nearest the nine pins in rows 44 to 50 (floorplan document, "Where the block
+RAMs go"), so its routes stay short on every seed. The decode registers sit
+wherever the placer puts the bus logic, and their paths through the LUTs,
+not the routes to the RAM, leave the least margin.
+
+nextpnr does not time pin paths against these figures, so every routed seed
+of ``make pnr`` measures them. ``tb/host/pin_delays.py``, run by
+``nextpnr-ecp5 --run`` on the seed's routed JSON, lists the routing delay of
+every path from the nine pins (after the input buffer) to its register, with
+the number of LUTs it passes, in ``seedN.pin_delays.txt``.
+``scripts/check_host_pins.py`` adds the LUT delays and compares each path
+with its limit. It fails the target when a path exceeds its limit, when one
+of the nine bits or its route to the RAM is missing, when another address
+bit reaches the fabric, or when a line of the list cannot be read. The worst
+path and its margin are printed for each seed and appear in the seed table
+of ``scripts/report_pnr.py``, so the figure of each routing is kept in its
+run record (``runs/pnr-<commit>/``). ``make -C tb/host pin-delays
+ROUTED=...`` lists the paths of any routed JSON.
 
 nextpnr treats both clock trees as ideal and does not time paths between
-pins and registers against the figures above, so no run checks this
-budget. In simulation the host side runs on the PLL output, as in the
-device and in the synthesized netlist. The PLL model lines CLKOP up with
+pins and registers against the figures above, so apart from the address
+bits no run checks this budget. In simulation the host side runs on the
+PLL output, as in the device and in the synthesized netlist. The PLL model lines CLKOP up with
 CLKI when CLKOP is fed back at the input frequency (CLKI_DIV equal to
 CLKFB_DIV), which is the host PLL's case. The core PLL multiplies by three
 and keeps the model's free-running output, because with the core clock

@@ -8,6 +8,8 @@ import shutil
 import sys
 import tempfile
 
+import check_host_pins
+
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Clocks of the criterion: project name, nextpnr net without $glbnet$, target in MHz
@@ -73,6 +75,7 @@ class Seed:
         self.problems = []
         self.misses = []
         self.utilisation = {}
+        self.address_pins = "missing"
 
     def meets(self):
         return not self.problems and not self.misses
@@ -162,6 +165,13 @@ def evaluate_seed(folder, seed):
     log_path = os.path.join(folder, f"seed{seed}.log")
     report_path = os.path.join(folder, f"seed{seed}.json")
     rc_path = os.path.join(folder, f"seed{seed}.rc")
+
+    # Shown only, because the pnr target fails on the address pin check itself
+    delays_text = read_text(os.path.join(folder, f"seed{seed}.pin_delays.txt"))
+    if delays_text is not None:
+        pin_problems, routes = check_host_pins.check(delays_text.splitlines())
+        margin = f"{routes[0][0]:.3f} " if routes else ""
+        result.address_pins = margin + ("FAIL" if pin_problems else "ok")
 
     rc_text = read_text(rc_path)
     if rc_text is None:
@@ -261,6 +271,7 @@ def table(results):
     row("hold violations", lambda result: "unknown" if result.hold is None else str(result.hold))
     row("nextpnr errors", lambda result: "unknown" if result.errors is None else str(result.errors))
     row("nextpnr exit code", lambda result: "missing" if result.exit_code is None else str(result.exit_code))
+    row("address pin margin ns", lambda result: result.address_pins)
     row("seed result", lambda result: "meets" if result.meets() else "incomplete" if result.problems else "misses")
     for cell in UTILISATION:
         row(cell, lambda result: "{} / {}".format(*result.utilisation[cell]) if cell in result.utilisation else "-")
@@ -278,7 +289,10 @@ def evaluate(folder, seeds):
     complete = not any(result.problems for result in results)
     if not complete:
         line += "; report incomplete, so it fails whatever the figures"
-    return met and complete, table(results) + [line], results
+    late = [str(result.seed) for result in results if result.address_pins != "missing"
+            and not result.address_pins.endswith(" ok")]
+    notes = [f"address pin check fails on seed{'s' if len(late) > 1 else ''} {', '.join(late)}"] if late else []
+    return met and complete, table(results) + notes + [line], results
 
 
 def selftest(cases):

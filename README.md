@@ -37,7 +37,9 @@ make release     # all of the above plus the full-length simulations
 `make pnr` fixes the block RAMs and the busiest reset copies with
 `constraints/floorplan.py` (`PNR_PREPLACE=` runs without it), and
 `scripts/report_pnr.py` then checks every clock of every seed, hold and
-nextpnr's exit status against the release criterion. `.ci/run` installs what
+nextpnr's exit status against the release criterion. Each routed seed is
+also checked for the setup of the host address bits that are sampled in the
+fabric (`scripts/check_host_pins.py`, doc/host_timing.rst, "Budget"). `.ci/run` installs what
 the checks use and runs `make test`. Build products go
 to `build/`, and a stage reruns only when the content of its inputs changes.
 
@@ -107,7 +109,8 @@ failing tests, routed runs, unit run records and reviews of the design.
 
 1. **Host I/O budget on assumed figures.** doc/host_timing.rst rests on an
    assumed host output delay and on the deskew PLL. nextpnr does not time
-   pins against board figures.
+   pins against board figures, so only the setup of the nine address bits
+   sampled in the fabric is measured, on every routed seed of `make pnr`.
 2. **RGMII receive budget on quoted figures.** `mac_rx` is the data
    sheet's centred DDRX1 input, with a DELAYG in SCLK_CENTERED mode on each
    RXD and RX_CTL input, and doc/rgmii_timing.rst closes its budget with
@@ -193,3 +196,13 @@ failing tests, routed runs, unit run records and reviews of the design.
     ring takes a write and settings act at the next port-up, so the
     outcome is the same, but software that relies on bus order across the
     two must read a core register in between.
+17. **Host address setup through the index tables.** Synthesis turns three
+    of the 64-entry index tables of the request decode into ROMs and takes
+    the sampled address into them, so A[7:2] reach three decode registers
+    from the pins through up to three LUTs. On the four seeds of the
+    current design these paths leave the least margin of the nine bits
+    (0.39, -0.07, -0.31 and 0.71 ns against the limits of
+    doc/host_timing.rst), so `make pnr`'s address pin check fails on seeds
+    2 and 3, while the routes to the completion RAM keep 1.7 ns or more.
+    Keeping the decode behind the address flip-flops would leave only
+    flip-flops and the RAM behind the pins.
