@@ -166,12 +166,16 @@ def evaluate_seed(folder, seed):
     report_path = os.path.join(folder, f"seed{seed}.json")
     rc_path = os.path.join(folder, f"seed{seed}.rc")
 
-    # Shown only, because the pnr target fails on the address pin check itself
+    # A seed over the address pin budget misses like one over a clock. The
+    # pnr target also fails on the check itself, so a missing list is shown
+    # here but caught there.
     delays_text = read_text(os.path.join(folder, f"seed{seed}.pin_delays.txt"))
     if delays_text is not None:
         pin_problems, routes = check_host_pins.check(delays_text.splitlines())
         margin = f"{routes[0][0]:.3f} " if routes else ""
         result.address_pins = margin + ("FAIL" if pin_problems else "ok")
+        if pin_problems:
+            result.misses.append(f"host address pins {margin.strip() or 'unparsed'} ns margin")
 
     rc_text = read_text(rc_path)
     if rc_text is None:
