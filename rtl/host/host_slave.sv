@@ -449,6 +449,13 @@ module host_slave #(
     end
   end
 
+  // A table bit is taken as an AND-OR over the decoded index. Indexed
+  // directly, the constant tables became ROMs that synthesis moved in front
+  // of the address registers, up to three LUTs deep on the pin path.
+  function automatic logic map_bit(logic [63:0] map, logic [5:0] at);
+    return |(map & (64'd1 << at));
+  endfunction
+
   assign request_write  = !cs_n_q && !we_n_q && rd_n_q;
   assign request_read   = !cs_n_q && we_n_q && !rd_n_q;
   assign request_both   = !cs_n_q && !we_n_q && !rd_n_q;
@@ -466,8 +473,8 @@ module host_slave #(
   assign write_consumer      = in_port_regs && index == PORT_COMP_CONSUMER;
   assign write_irq_status    = in_global && index == GLOBAL_IRQ_STATUS;
   assign write_irq_enable    = in_global && index == GLOBAL_IRQ_ENABLE;
-  assign write_core_register = (in_port_regs && port_core_write_map[index])
-                               || (in_global && global_core_map[index]);
+  assign write_core_register = (in_port_regs && map_bit(port_core_write_map, index))
+                               || (in_global && map_bit(global_core_map, index));
   assign write_to_fifo       = write_data || write_descriptor || write_doorbell || write_core_register;
 
   // data 0, descriptor 1, doorbell 2, register 3
@@ -502,8 +509,8 @@ module host_slave #(
   assign read_producer = in_port_regs && index == PORT_COMP_PRODUCER;
   assign read_consumer = in_port_regs && index == PORT_COMP_CONSUMER;
   assign read_freed    = in_port_regs && index == PORT_FREED_SLOTS;
-  assign read_core     = (in_port_regs && port_core_read_map[index])
-                         || (in_global && global_core_map[index]);
+  assign read_core     = (in_port_regs && map_bit(port_core_read_map, index))
+                         || (in_global && map_bit(global_core_map, index));
 
   assign read_decode.ring         = in_completions && !ring_bypass;
   assign read_decode.port_value   = read_producer || read_consumer || read_freed;
@@ -733,9 +740,9 @@ module host_slave #(
     error_high         <= a_q[21];
     error_descriptor   <= in_descriptors;
     error_port_regs    <= in_port_regs;
-    error_port_index   <= port_write_map[index];
+    error_port_index   <= map_bit(port_write_map, index);
     error_global       <= in_global;
-    error_global_index <= global_write_map[index];
+    error_global_index <= map_bit(global_write_map, index);
   end
 
   assign bus_error = error_both
