@@ -135,20 +135,15 @@ constraint, and the whole design packs with it (``make synth pack``).
 
 With the PLL every path with a fixed figure keeps at least 1.5 ns of
 margin. The setup of the nine address bits depends on the routing. At the
-edge that samples a request they reach three kinds of register: the read
-address of the completion RAM, their own fabric flip-flops (``a_pin_port``
-and ``a_pin_entry``) and a few registers of the request decode. Synthesis
-turns three of the 64-entry index tables on A[7:2] into ROMs, takes the
-address register into each and maps it as LUTs in front of a register, so
-those decode registers take A[7:2] from the pins through one to three
-LUTs. From the input buffer to the register, routing and LUTs together
-must therefore take at most
+edge that samples a request they reach the read address of the completion
+RAM and their own fabric flip-flops (``a_pin_port`` and ``a_pin_entry``),
+and nothing else. From the input buffer to the register the routing must
+take at most
 
     10 - 0.3 - 4.0 - 1.352 - setup = 4.348 ns - setup,
 
 which is the period less the early PLL clock, the host's assumed output
-delay and the input buffer. Each LUT adds 0.208 ns, and the setup depends on
-the register input:
+delay and the input buffer. The setup depends on the register input:
 
 ============================================ ======== =================
 Register input                               Setup    Limit on the path
@@ -158,16 +153,20 @@ flip-flop data (DI or M) and clock enable    0 ns     4.348 ns
 flip-flop local set and reset (LSR)          0.356 ns 3.992 ns
 ============================================ ======== =================
 
-For example, a decode register behind three LUTs and 3.3 ns of routing is
-reached after 3.3 + 3 x 0.208 = 3.92 ns and keeps 0.42 ns of margin. Every
-figure here rests on the assumed 4.0 ns host output delay, and the limit
-moves with it one for one.
+A path that passes LUTs on its way adds 0.208 ns for each, so a register
+behind three LUTs and 3.3 ns of routing would be reached after 3.92 ns.
+Every figure here rests on the assumed 4.0 ns host output delay, and the
+limit moves with it one for one.
+
+The request decode reads its 64-entry index tables on A[7:2] as an AND-OR
+over the decoded index. Indexed directly, the constant tables become ROMs,
+and synthesis moves the address register from in front of each ROM to
+behind it, which would put up to three LUTs between the pins and the
+decode registers.
 
 The floorplan fixes the completion RAM at ``X120/Y46``, the block RAM site
 nearest the nine pins in rows 44 to 50 (floorplan document, "Where the block
-RAMs go"), so its routes stay short on every seed. The decode registers sit
-wherever the placer puts the bus logic, and their paths through the LUTs,
-not the routes to the RAM, leave the least margin.
+RAMs go"), so its routes stay short on every seed.
 
 nextpnr does not time pin paths against these figures, so every routed seed
 of ``make pnr`` measures them. ``tb/host/pin_delays.py``, run by
