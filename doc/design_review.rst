@@ -480,3 +480,33 @@ Found by the models and in later work
        ``WRITES_DROPPED`` read right behind writes to all four ports see
        every one, 8 of 8 rounds); host unit tests ``core_reset`` and
        ``host_reset``
+   * - M18
+     - A core reset alone, after an odd number of ``clk_tx`` stops since the
+       board reset, raised ``IRQ_STATUS`` bit 10 beside bit 8 and gave an
+       early 1 us tick, because ``sync_pulse`` compared the source's toggle,
+       left set, with its destination's reset value.
+     - medium
+     - For three cycles after its own reset the destination of
+       ``sync_pulse`` takes the source's toggle as its starting value and
+       gives no pulse (clock and reset plan, crossing tables).
+     - top test ``core_reset_tx_stopped``; unit test ``tb_sync_pulse``
+   * - M19
+     - A core reset within about 80 ns of an MDIO write request, after the
+       engine's synchronizer had caught it, cleared the held fields, and
+       the engine wrote zero to register 0 of PHY address 0.
+     - high
+     - The held MDIO fields have no reset, so a caught request runs as
+       the host asked.
+     - board controller unit test, the MDIO sweep (41 lock losses from 0
+       to 200 ns after a write request, 15 of them in the window)
+   * - M20
+     - Synthesis made ROMs of three of the host slave's index tables and
+       moved the address registers behind them, so A[7:2] reached decode
+       registers from the pins through three LUTs, over the host bus
+       budget on two of four routed seeds.
+     - medium
+     - The tables are read as an AND-OR over the decoded index, and
+       every routed seed of ``make pnr`` measures the nine fabric-sampled
+       address bits against the budget (host bus timing, "Budget").
+     - ``scripts/check_host_pins.py`` on every seed; runs/pnr-0296023
+       (fails on seeds 2 and 3) and runs/pnr-7d9f297 (passes on all four)

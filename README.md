@@ -123,23 +123,22 @@ failing tests, routed runs, unit run records and reviews of the design.
 3. **Bus budget margin.** A one-segment message costs 71 bus cycles; with
    the idle cycle after a read it is 72, over the 71.7 that 2 Gb/s allows
    at 70 %, unless the host reads completions in bursts of two or more.
-4. **Routed margin.** The per-port host queues add 12 block RAMs and about
-   3,300 flip-flops to the host slave, most of them queue buffers and
-   dispatcher registers by the right edge of the die, and the worst paths
-   of every clock are now 75 to 85 % routing. In the six routed runs of
-   this release (runs/pnr-badbd50, pnr-98e82e1, pnr-b9e573f, pnr-56bc5cf,
-   pnr-e81299e and pnr-5dbc1ac) each of clk_core, host_clk, clk_tx and
-   clk_rx missed on some seed by up to 12 %, in paths that differ from seed
-   to seed; in the release run seed 3 misses clk_core (72.39 MHz) and seed
-   4 clk_rx[1] (122.14 MHz). On e81299e nextpnr aborted in placement on
-   every seed, which we put down to nets kept in the Gray decode.
-5. **Host output decode depth.** `make -C tb/host depth`, which is not part
-   of `make test`, fails: synthesis puts five LUT levels in front of one
-   `host_d` output register where doc/host_timing.rst allows four. The
-   host slave still reaches 148.32 to 170.15 MHz out of context against
-   its 133 MHz target (runs/host-queues), and the read decode into
-   `host_d` is the worst host_clk path of seeds 1 to 3 of the release run
-   (8.57 to 9.46 ns against 10 ns).
+4. **Routed margin.** The worst paths of every clock are 80 to 90 %
+   routing. On 7d9f297 all four seeds meet, but clk_core keeps only 0.96 %
+   on the committed seed 1 (75.72 MHz), in a path from port 2's ring to
+   its pool's free list that is 10.77 ns of routing. In the seven routed
+   runs since release 1.0's closure (runs/pnr-badbd50 to pnr-7d9f297)
+   each of clk_core, host_clk, clk_tx and clk_rx missed on some seed by up
+   to 12 %, in paths that differ from seed to seed. On e81299e nextpnr
+   aborted in placement on every seed, which we put down to nets kept in
+   the Gray decode.
+5. **Host decode depth.** `make -C tb/host depth`, which is not part of
+   `make test`, fails: synthesis puts four LUT levels in front of the
+   `error_port_index` register, where doc/host_timing.rst allows three for
+   each bus error term. Its `host_d` check passes at four levels. The host
+   slave reaches 149.03 to 157.70 MHz out of context against its 133 MHz
+   target, and host_clk 106.86 to 115.07 MHz on the four routed seeds of
+   7d9f297.
 6. **Window check in the cycle after a take.** In that cycle the engine's
    `open_space` still belongs to the destination held before, so the
    packer's `dest_can_open` is the only window check. The pipeline model
@@ -196,13 +195,13 @@ failing tests, routed runs, unit run records and reviews of the design.
     ring takes a write and settings act at the next port-up, so the
     outcome is the same, but software that relies on bus order across the
     two must read a core register in between.
-17. **Host address setup through the index tables.** Synthesis turns three
-    of the 64-entry index tables of the request decode into ROMs and takes
-    the sampled address into them, so A[7:2] reach three decode registers
-    from the pins through up to three LUTs. On the four seeds of the
-    current design these paths leave the least margin of the nine bits
-    (0.39, -0.07, -0.31 and 0.71 ns against the limits of
-    doc/host_timing.rst), so `make pnr`'s address pin check fails on seeds
-    2 and 3, while the routes to the completion RAM keep 1.7 ns or more.
-    Keeping the decode behind the address flip-flops would leave only
-    flip-flops and the RAM behind the pins.
+17. **Events during a core reset.** A transmit clock that stops while
+    the core is in reset, or in the first core cycle after it, sets no
+    `IRQ_STATUS` bit 10, and a synthesizer lock lost while the core is in
+    reset sets no bit 9, because the core sees the lock low on both sides
+    of the reset. Bit 8 is set in both cases, port control still takes the
+    ports down, and `GLOBAL_STATUS` shows the lock.
+18. **Command signals in the specification.** The host slave's signal
+    table in the specification ("Unit interfaces") has no row for
+    `cmd_inject`, the error-injection marks that travel with each port
+    command.
