@@ -45,62 +45,65 @@ to `build/`, and a stage reruns only when the content of its inputs changes.
 
 ## Status
 
-Release 1.1 is commit 4c2eef3. Its RTL, constraints and scripts are those
-of commit 5dbc1ac, whose routing meets every clock
-and hold on the committed seed 1 and on seed 2 (runs/pnr-5dbc1ac); seeds 3
-and 4 miss and are reported there. The commits after 5dbc1ac change
-documents and run records only. The release checks ran on a clean worktree
-of 5dbc1ac (runs/release-1.1), in their parts and side by side rather than
-as the one `make release` command: `make pnr` in the main checkout, and
-`make -C tb/top full`, `make model` and the checks of `tb/release` in the
-worktree.
+The last release is 1.1, commit 4c2eef3 (runs/release-1.1). The commits
+after it fix two faults of crossings between domains that are reset
+apart, move the host slave's index tables behind the address registers,
+and make every routed seed measure the host address bits against their
+budget:
 
-The commits after the release add the second traffic class to the
-reference model (flows, a class-aware far end, class-1 acks and counters,
-and the timed mode with class mixes, 2.019 Gb/s at 1 % loss with a quarter
-of the messages in class 1; refmodel/README.md) and to both Murphi models
-(thirteen configurations pass and 55 planted faults are shown;
-murphi/README.md). The RTL and the top-level bench are release 1.1's. The
-CI set (`.ci/run`) passed on the last of these commits in a clean clone.
+- A core reset alone no longer raises the transmit-clock-stopped interrupt
+  (`IRQ_STATUS` bit 10) or an early 1 us tick, and a core reset just after
+  an MDIO request no longer writes zero to PHY 0.
+- `make pnr` checks the setup of the nine fabric-sampled host address bits
+  on every seed and fails when one is over its limit. On 0296023 it failed
+  on two seeds, because synthesis had moved the address registers behind
+  ROMs made of the index tables (runs/pnr-0296023).
 
-Release 1.1 replaces the shared host crossing by one queue per port and
-one for core registers, which closes the 2 us latency behind short
-messages on another port, reads the TX FIFO and the completion memory
-through the block RAM's own output register, puts a DELAYG on every RGMII
-receive input and closes the receive budget on data-sheet figures, and
-fixes the faults that release 1.0 listed: runt acks, the error-injection
-word, settings to a down port, the core's return after a reset, and two
-pipeline-model faults.
+The RTL, constraints and scripts of the figures below are those of commit
+7d9f297, whose routing meets every clock and hold and the address pin
+budget on all four seeds (runs/pnr-7d9f297). The commits after 7d9f297
+change documents, tests and run records only. The checks that the change
+touches ran on a clean worktree of afa5efb, which has the RTL of 7d9f297
+and its tests (runs/checks-7d9f297): the full top-level set, coverage, the
+netlist smoke test, the four-state run, the bitstream and the host slave
+out of context. The Murphi models, the reference model and their faults do
+not read the RTL and were not run again.
+
+The reference model and both Murphi models have the second traffic class
+(refmodel/README.md, murphi/README.md); the RTL and the top-level bench do
+not.
 
 ### Met
 
 | requirement | figure | source |
 |---|---|---|
-| every clock on the device, hold included, on the committed seed and at least one of three others | seeds 1 and 2 of 5dbc1ac meet every clock with nextpnr exit 0 and no hold violation: clk_core 76.83 and 76.30 MHz (75), host_clk 107.54 and 105.73 MHz (100), clk_tx 140.45 and 143.64 MHz (125), receive clocks 134.17 to 175.69 MHz (125), clk_osc 141.14 and 156.15 MHz (25); seed 3 misses clk_core (72.39 MHz) and seed 4 clk_rx[1] (122.14 MHz) | runs/pnr-5dbc1ac |
+| every clock on the device, hold included, on the committed seed and at least one of three others | all four seeds of 7d9f297 meet every clock with nextpnr exit 0 and no hold violation: clk_core 75.72 to 78.60 MHz (75), host_clk 106.86 to 115.07 MHz (100), clk_tx 135.21 to 150.58 MHz (125), receive clocks 132.87 to 180.15 MHz (125), clk_osc 129.20 to 142.45 MHz (25) | runs/pnr-7d9f297 |
 | whole function at full size: four ports, 16 destinations each, 32-frame windows, 192-slot SECDED pools, 128-entry rings, host slave with per-port queues, clocks and resets | integrated and simulated end to end against the reference model: all 55 tests and scripts of the short set pass, the full set passes 64 of 64 with no known failure | `tb/top`, runs/release-1.1 |
-| utilization | 58,188 logic cells (70 %), 40,916 flip-flops, 143 block RAMs (69 %), 1,203 LUT RAM slices, 2 PLLs, 132 I/O | runs/pnr-5dbc1ac |
-| every crossing synchronized and bounded in the routed delays | 24 of 24 clock pairs within their bound on all four seeds; the five host queues are listed in the clock and reset plan | runs/pnr-5dbc1ac, doc/clocks_resets.rst |
+| utilization | 57,983 logic cells (69 %), 40,900 flip-flops, 143 block RAMs (69 %), 1,203 LUT RAM slices, 2 PLLs, 132 I/O | runs/pnr-7d9f297 |
+| every crossing synchronized and bounded in the routed delays | 24 of 24 clock pairs within their bound on all four seeds; every crossing listed in the clock and reset plan with what a reset of either side does to it | runs/pnr-7d9f297, doc/clocks_resets.rst |
+| host bus budget of the nine address bits sampled in the fabric, on the routed design | every seed of `make pnr` measures them: 1.855 to 2.660 ns of setup margin, the worst a route to the completion RAM, on the assumed 4.0 ns host output delay | runs/pnr-7d9f297, doc/host_timing.rst |
 | pin and bank plan | 132 pins, three voltage sides, clock pins on PCLKT and PLL inputs, checked against the Trellis database | doc/pin_plan.rst, `make pins` |
-| 2 us from doorbell to first frame on an idle port | 1.52 to 1.59 us on every port, 1 and 16 segments, 100 % and 70 % bus (`latency`); 1.52 to 1.53 us behind one to eight entries rung on another port (`cross_latency`); 1.52 to 1.54 us behind 8 to 100 one-byte messages rung one by one on another port (`cross_latency_short`, 2.014 to 8.546 us in release 1.0); 1.46 to 1.58 us behind a flood of lone half-word writes to another port (`queue_lone_halves`); 1.53 to 1.54 us while another port is down with the host writing to it (`queue_port_down`); 1.63 us worst case behind any traffic on other ports once the doorbell is taken, by the specification's derivation; a stream of unpaired halves to another port can hold the doorbell on the bus first (1.55 us from the doorbell presented, measured once) | runs/release-1.1, doc/specification.rst |
+| 2 us from doorbell to first frame on an idle port | 1.52 to 1.59 us on every port, 1 and 16 segments, 100 % and 70 % bus (`latency`, 49 doorbells); 1.52 to 1.53 us behind one to eight entries rung on another port (`cross_latency`); 1.52 to 1.54 us behind 8 to 100 one-byte messages rung one by one on another port (`cross_latency_short`); 1.46 to 1.58 us behind a flood of lone half-word writes to another port (`queue_lone_halves`); 1.53 to 1.54 us while another port is down with the host writing to it (`queue_port_down`); 1.63 us worst case behind any traffic on other ports once the doorbell is taken, by the specification's derivation; a stream of unpaired halves to another port can hold the doorbell on the bus first (1.55 us from the doorbell presented, measured once) | runs/checks-7d9f297, doc/specification.rst |
 | goodput at 1 % frame loss, four ports, 16 destinations each | 2.019 Gb/s (one-segment messages), 2.225 Gb/s (16 segments) in the reference model's timed mode | runs/goodput |
 | 70 % host bus with one-segment messages | 2.038 Gb/s of one-segment messages with the bus held to 70 % (`r12_bus_rate`, 16,000 messages per port) | runs/release-1.1 |
-| back-to-back 1 KB frames on one port | 64 frames 8,880.0 ns apart, 922.5 Mb/s of segment data (`r14_line_rate`) | runs/release-1.1 |
+| back-to-back 1 KB frames on one port | 64 frames 8,880.0 ns apart, 922.5 Mb/s of segment data (`r14_line_rate`) | runs/checks-7d9f297 |
 | recovery within 1 ms of a silent link, a stopped receive or transmit clock, a lost lock or a PHY interrupt | completions in order with link down inside the budget (`r6_link_loss`, `tx_clock_stop`, `synth_lock_loss`, `phy_irq`, `synth_reload`) | tb/top/README.md |
 | no transfer accepted while the logic behind it is in reset, every access completed once | writes and reads of state in reset wait with host_ready low and complete once (`reset_core`, `reset_host`, `reset_core_release`, `queue_core_reset_read`, `queue_resets`, host unit bench); the core takes writes again 141.8 us after a core reset (`reset_core_timing`), as the interface now derives | tb/top/README.md, doc/interface.rst |
 | completion entries read whole | every read of an entry being written returns the old or the new word (`torn_completion`, host unit test `torn_reads`) | runs/host-queues |
-| counters, interrupts, MDIO, synthesizer reload, settings | every port counter against the reference model's and the PHY models' counts (`statistics`), every `IRQ_STATUS` cause (`interrupts`, `irq_tx_clock`) and no bit 10 from a core reset after clk_tx stops (`core_reset_tx_stopped`), every PHY address (`mdio`), settings reach a down port before its next port-up, enabled or not (`settings`), acks under 64 bytes counted as runts (`ack_length`) | tb/top/README.md |
-| Murphi models of the protocol and the window engine pipeline | eight configurations pass (36,256 to 3,959,376 states, 1 to 136 s each); twelve counterexamples run as top-level scripts; all planted faults of `make -C murphi faults` are shown, `fault-stale-new-frame` and `fault-line-overrun` included | runs/model, murphi/README.md |
+| counters, interrupts, MDIO, synthesizer reload, settings | every port counter against the reference model's and the PHY models' counts (`statistics`), every `IRQ_STATUS` cause (`interrupts`, `irq_tx_clock`) and no bit 10 from a core reset after clk_tx stops (`core_reset_tx_stopped`), every PHY address (`mdio`), a core reset at 41 points in the first 200 ns of an MDIO write sends the requested frame or none (board controller unit test), settings reach a down port before its next port-up, enabled or not (`settings`), acks under 64 bytes counted as runts (`ack_length`) | tb/top/README.md, tb/board |
+| Murphi models of the protocol and the window engine pipeline | at release 1.1: eight configurations pass (36,256 to 3,959,376 states, 1 to 136 s each); twelve counterexamples run as top-level scripts; all planted faults of `make -C murphi faults` are shown, `fault-stale-new-frame` and `fault-line-overrun` included. With the second class, thirteen configurations pass and 55 planted faults are shown (murphi/README.md) | runs/model, murphi/README.md |
 | line coverage of the RTL by the top-level bench | 99.1 % of 2,970 lines, target 90 % | runs/release-1.1 |
-| smoke test on the synthesized netlist | 65 of 65 checks on the synthesized netlist of 5dbc1ac | runs/release-1.1 |
-| four-state run, bitstream | no unknown control output after reset, both planted copies caught; seed 1 of 5dbc1ac packs into 2,259,199 bytes | runs/release-1.1 |
-| out-of-context timing, a third over the clock | the MAC 182.85 to 196.00 MHz on four seeds (clk_tx 125, target 166; runs/mac-outreg), the host slave 148.32 to 170.15 MHz on four seeds (host_clk 100, target 133; runs/host-queues), the ring 118.32 to 128.55 MHz on four seeds of 5dbc1ac (clk_core 75, target 100; runs/release-1.1); window engine 127.3 to 134.4 MHz, whole port 104.8 to 106.9 MHz, builder 134.4 to 147.0 MHz, pool 120.9 to 133.9 MHz from release 1.0, not rerun | runs/mac-outreg, host-queues, release-1.1, engine, port, builder, pool |
+| smoke test on the synthesized netlist | 65 of 65 checks on the synthesized netlist of 7d9f297 (40,378 LUT4, 40,984 flip-flops, 143 DP16KD) | runs/checks-7d9f297 |
+| four-state run, bitstream | no unknown control output after reset, both planted copies caught; seed 1 of 7d9f297 packs into 2,259,199 bytes | runs/checks-7d9f297 |
+| out-of-context timing, a third over the clock | the host slave 149.03 to 157.70 MHz on four seeds of 7d9f297 (host_clk 100, target 133) and the core registers 127.98 to 129.60 MHz (clk_core 75, target 100; runs/pnr-7d9f297), the MAC 182.85 to 196.00 MHz on four seeds (clk_tx 125, target 166; runs/mac-outreg), the ring 118.32 to 128.55 MHz on four seeds of 5dbc1ac (clk_core 75, target 100; runs/release-1.1); window engine 127.3 to 134.4 MHz, whole port 104.8 to 106.9 MHz, builder 134.4 to 147.0 MHz, pool 120.9 to 133.9 MHz from release 1.0, not rerun | runs/pnr-7d9f297, mac-outreg, release-1.1, engine, port, builder, pool |
 | RGMII timing budgets | TX skew 0.40 ns at the PHY against its 0.50 ns; RX 0.88 ns of setup and 0.48 ns of hold margin at a 45 % duty cycle with the DELAYG on all 20 inputs, checked in every routed netlist, on quoted data-sheet figures whose speed grade 7 values are open (known issue 2) | doc/rgmii_timing.rst |
 
 ### Open
 
-The host and RGMII budgets rest partly on assumed or quoted figures, two
-of the four routed seeds miss a clock, and the second traffic class is not
-built. The list below gives every open item with its reason.
+The host and RGMII budgets rest partly on assumed or quoted figures, the
+committed seed meets clk_core by under 1 %, one bus error term is a LUT
+deeper than its rule, and the second traffic class is not built in the
+RTL. The list below gives every open item with its reason.
 
 ## Known issues
 
