@@ -39,8 +39,10 @@ make release     # all of the above plus the full-length simulations
 `scripts/report_pnr.py` then checks every clock of every seed, hold and
 nextpnr's exit status against the release criterion. Each routed seed is
 also checked for the setup of the host address bits that are sampled in the
-fabric (`scripts/check_host_pins.py`, doc/host_timing.rst, "Budget"). `.ci/run` installs what
-the checks use and runs `make test`. Build products go
+fabric (`scripts/check_host_pins.py`, doc/host_timing.rst, "Budget"), and a
+seed over that budget misses like a seed over a clock. Each seed's routing
+is a stage of its own, and the checks after it always run. `.ci/run`
+installs what the checks use and runs `make test`. Build products go
 to `build/`, and a stage reruns only when the content of its inputs changes.
 
 ## Status
