@@ -80,21 +80,21 @@ not.
 | requirement | figure | source |
 |---|---|---|
 | every clock on the device, hold included, on the committed seed and at least one of three others | all four seeds of 7d9f297 meet every clock with nextpnr exit 0 and no hold violation: clk_core 75.72 to 78.60 MHz (75), host_clk 106.86 to 115.07 MHz (100), clk_tx 135.21 to 150.58 MHz (125), receive clocks 132.87 to 180.15 MHz (125), clk_osc 129.20 to 142.45 MHz (25) | runs/pnr-7d9f297 |
-| whole function at full size: four ports, 16 destinations each, 32-frame windows, 192-slot SECDED pools, 128-entry rings, host slave with per-port queues, clocks and resets | integrated and simulated end to end against the reference model: all 55 tests and scripts of the short set pass, the full set passes 64 of 64 with no known failure | `tb/top`, runs/release-1.1 |
+| whole function at full size: four ports, 16 destinations each, 32-frame windows, 192-slot SECDED pools, 128-entry rings, host slave with per-port queues, clocks and resets | integrated and simulated end to end against the reference model: the full set passes 65 tests and scripts, with `model_class1_register.script` the one listed known failure (the second class is not in the RTL) | `tb/top`, runs/checks-7d9f297 |
 | utilization | 57,983 logic cells (69 %), 40,900 flip-flops, 143 block RAMs (69 %), 1,203 LUT RAM slices, 2 PLLs, 132 I/O | runs/pnr-7d9f297 |
 | every crossing synchronized and bounded in the routed delays | 24 of 24 clock pairs within their bound on all four seeds; every crossing listed in the clock and reset plan with what a reset of either side does to it | runs/pnr-7d9f297, doc/clocks_resets.rst |
 | host bus budget of the nine address bits sampled in the fabric, on the routed design | every seed of `make pnr` measures them: 1.855 to 2.660 ns of setup margin, the worst a route to the completion RAM, on the assumed 4.0 ns host output delay | runs/pnr-7d9f297, doc/host_timing.rst |
 | pin and bank plan | 132 pins, three voltage sides, clock pins on PCLKT and PLL inputs, checked against the Trellis database | doc/pin_plan.rst, `make pins` |
 | 2 us from doorbell to first frame on an idle port | 1.52 to 1.59 us on every port, 1 and 16 segments, 100 % and 70 % bus (`latency`, 49 doorbells); 1.52 to 1.53 us behind one to eight entries rung on another port (`cross_latency`); 1.52 to 1.54 us behind 8 to 100 one-byte messages rung one by one on another port (`cross_latency_short`); 1.46 to 1.58 us behind a flood of lone half-word writes to another port (`queue_lone_halves`); 1.53 to 1.54 us while another port is down with the host writing to it (`queue_port_down`); 1.63 us worst case behind any traffic on other ports once the doorbell is taken, by the specification's derivation; a stream of unpaired halves to another port can hold the doorbell on the bus first (1.55 us from the doorbell presented, measured once) | runs/checks-7d9f297, doc/specification.rst |
 | goodput at 1 % frame loss, four ports, 16 destinations each | 2.019 Gb/s (one-segment messages), 2.225 Gb/s (16 segments) in the reference model's timed mode | runs/goodput |
-| 70 % host bus with one-segment messages | 2.038 Gb/s of one-segment messages with the bus held to 70 % (`r12_bus_rate`, 16,000 messages per port) | runs/release-1.1 |
+| 70 % host bus with one-segment messages | 2.038 Gb/s of one-segment messages with the bus held to 70 % (`r12_bus_rate`, 16,000 messages per port) | runs/checks-7d9f297 |
 | back-to-back 1 KB frames on one port | 64 frames 8,880.0 ns apart, 922.5 Mb/s of segment data (`r14_line_rate`) | runs/checks-7d9f297 |
 | recovery within 1 ms of a silent link, a stopped receive or transmit clock, a lost lock or a PHY interrupt | completions in order with link down inside the budget (`r6_link_loss`, `tx_clock_stop`, `synth_lock_loss`, `phy_irq`, `synth_reload`) | tb/top/README.md |
 | no transfer accepted while the logic behind it is in reset, every access completed once | writes and reads of state in reset wait with host_ready low and complete once (`reset_core`, `reset_host`, `reset_core_release`, `queue_core_reset_read`, `queue_resets`, host unit bench); the core takes writes again 141.8 us after a core reset (`reset_core_timing`), as the interface now derives | tb/top/README.md, doc/interface.rst |
 | completion entries read whole | every read of an entry being written returns the old or the new word (`torn_completion`, host unit test `torn_reads`) | runs/host-queues |
 | counters, interrupts, MDIO, synthesizer reload, settings | every port counter against the reference model's and the PHY models' counts (`statistics`), every `IRQ_STATUS` cause (`interrupts`, `irq_tx_clock`) and no bit 10 from a core reset after clk_tx stops (`core_reset_tx_stopped`), every PHY address (`mdio`), a core reset at 41 points in the first 200 ns of an MDIO write sends the requested frame or none (board controller unit test), settings reach a down port before its next port-up, enabled or not (`settings`), acks under 64 bytes counted as runts (`ack_length`) | tb/top/README.md, tb/board |
 | Murphi models of the protocol and the window engine pipeline | at release 1.1: eight configurations pass (36,256 to 3,959,376 states, 1 to 136 s each); twelve counterexamples run as top-level scripts; all planted faults of `make -C murphi faults` are shown, `fault-stale-new-frame` and `fault-line-overrun` included. With the second class, thirteen configurations pass and 55 planted faults are shown (murphi/README.md) | runs/model, murphi/README.md |
-| line coverage of the RTL by the top-level bench | 99.1 % of 2,970 lines, target 90 % | runs/release-1.1 |
+| line coverage of the RTL by the top-level bench | 99.1 % of 2,974 lines, target 90 % | runs/checks-7d9f297 |
 | smoke test on the synthesized netlist | 65 of 65 checks on the synthesized netlist of 7d9f297 (40,378 LUT4, 40,984 flip-flops, 143 DP16KD) | runs/checks-7d9f297 |
 | four-state run, bitstream | no unknown control output after reset, both planted copies caught; seed 1 of 7d9f297 packs into 2,259,199 bytes | runs/checks-7d9f297 |
 | out-of-context timing, a third over the clock | the host slave 149.03 to 157.70 MHz on four seeds of 7d9f297 (host_clk 100, target 133) and the core registers 127.98 to 129.60 MHz (clk_core 75, target 100; runs/pnr-7d9f297), the MAC 182.85 to 196.00 MHz on four seeds (clk_tx 125, target 166; runs/mac-outreg), the ring 118.32 to 128.55 MHz on four seeds of 5dbc1ac (clk_core 75, target 100; runs/release-1.1); window engine 127.3 to 134.4 MHz, whole port 104.8 to 106.9 MHz, builder 134.4 to 147.0 MHz, pool 120.9 to 133.9 MHz from release 1.0, not rerun | runs/pnr-7d9f297, mac-outreg, release-1.1, engine, port, builder, pool |
@@ -165,7 +165,7 @@ failing tests, routed runs, unit run records and reviews of the design.
     three (92-bit entries) where the shared crossing of release 1.0 took
     three for all four ports; the window engine's frame table also takes
     three (78-bit entries) against the estimate's two. Synthesis gives
-    40,570 LUT4s against the 53,600 LUTs of the estimate.
+    40,378 LUT4s against the 53,600 LUTs of the estimate (7d9f297).
 11. **Second traffic class** (the later change) is not built in the RTL.
     The reference model and the Murphi models have it, and
     `model_class1_register.script`, the case of the pipeline model's class
