@@ -209,8 +209,8 @@ Cycle            From, to                                  Logic
 ================ ========================================= ==========================================
 edge 1 to edge 2 address, strobe and data I/O registers to decode of the address with the strobes,
                  the read selects, stage two, the bus      up to six LUTs in synthesis; the bus error
-                 state, ``host_ready``, the host-side      terms at most three
-                 registers, the bus error terms and the
+                 state, ``host_ready``, the host-side      terms at most four (``error_port_index``),
+                 registers, the bus error terms and the    the others at most three
                  port value register
 edge 2 to edge 3 read selects and their source registers   one AND-OR of eight sources, four LUTs
                  to the ``host_d`` output registers
@@ -237,15 +237,17 @@ dropped-write flag for ``BUS_ERRORS`` came out six LUTs deep behind the
 address registers, and the routed design put seven LUTs there. The range
 compares of the port register classes also turned into carry chains in the
 middle of the decode. We now take the register classes from 64-entry tables
-indexed by A[7:2], and we register the error decode in parts, each at most
-three LUTs behind the address registers: the write and double-strobe
-acceptances, A[21], the descriptor range, the port register range, the port
-indices that take writes, the global range and the global indices that take
-writes. At edge 3 the parts meet in the enable of the counter. This is the
-same edge at which the counter moved before, because the old flag was itself
-a register in front of the counter. A read of ``BUS_ERRORS`` right behind a
-dropped write is sampled at the same edge 3 at the earliest, so it sees the
-new count.
+indexed by A[7:2], and we register the error decode in parts behind the
+address registers: the write and double-strobe acceptances, A[21], the
+descriptor range, the port register range, the port indices that take
+writes, the global range and the global indices that take writes. The port
+indices that take writes (``error_port_index``), read as an AND-OR over the
+decoded index, are four LUTs deep, and the other parts at most three
+(``make -C tb/host depth`` checks both figures). At edge 3 the parts meet
+in the enable of the counter. This is the same edge at which the counter
+moved before, because the old flag was itself a register in front of the
+counter. A read of ``BUS_ERRORS`` right behind a dropped write is sampled
+at the same edge 3 at the earliest, so it sees the new count.
 
 The read value is an AND-OR of a select per source in front of the
 ``host_d`` output registers. It used to have 19 sources, with the three
@@ -272,11 +274,12 @@ The read selects, stage two's FIFO flag and the host-side register writes
 still take up to six LUTs of decode behind the address registers in
 synthesis. On the pin-level build (``make -C tb/host iotiming``, seed 1)
 the worst ``host_clk`` path is now the write enable of ``IRQ_ENABLE``, from
-the ``A[20]`` I/O register through five LUTs (7.20 ns). No routed run of
-the whole design has been made since this change, so whether one of these
-decodes becomes the next worst routed path is open. The write enables of
-``IRQ_ENABLE`` and ``COMP_CONSUMER`` are the next to split, and they must
-keep their effect at edge 2.
+the ``A[20]`` I/O register through five LUTs (7.20 ns). In the routed runs
+of the whole design (runs/pnr-7d9f297) the worst ``host_clk`` paths start
+at the write acceptance, the core-down release, the completion RAM output
+and the read decode, 8.69 to 9.36 ns on the four seeds; no bus error term
+is among them. The write enables of ``IRQ_ENABLE`` and ``COMP_CONSUMER``
+are the next to split, and they must keep their effect at edge 2.
 
 Bus budget
 ----------

@@ -712,10 +712,10 @@ module host_slave #(
 
   assign answer_arrived = answer_toggle_host != answer_toggle_seen;
 
-  // Bus error terms. The address decode of a dropped write is registered in
-  // parts of at most three LUTs each, and the parts meet in the counter's
-  // enable a cycle later. BUS_ERRORS still moves at the second edge after
-  // the request, so a read right behind the write sees it.
+  // Bus error terms. A dropped write's address decode is registered in parts
+  // (error_port_index four LUTs deep, the others at most three) that meet in
+  // the counter's enable a cycle later, so BUS_ERRORS still moves at the
+  // second edge after the request and a read right behind the write sees it.
   logic error_write;
   logic error_both;
   logic error_high;

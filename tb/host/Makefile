@@ -123,10 +123,12 @@ $(BUILD)/host_slave.json: $(SLAVE)
 	  read_slang $(SLAVE) --top host_slave -G IO_REGISTERS=0; \
 	  synth_ecp5 -top host_slave -nowidelut -json $@; stat"
 
-# LUT levels from the address registers into the bus error terms, and from
-# any register into the host_d output registers
+# LUT levels from the address registers into the bus error terms (four into
+# error_port_index, three into the others, as doc/host_timing.rst states),
+# and from any register into the host_d output registers
 depth: $(BUILD)/host_slave.json
-	python3 lut_depth.py $< --top host_slave --from '^a_pin_' --to '^error_' --limit 3
+	python3 lut_depth.py $< --top host_slave --from '^a_pin_' --to '^error_port_index$$' --limit 4 --show 1
+	python3 lut_depth.py $< --top host_slave --from '^a_pin_' --to '^error_(?!port_index$$)' --limit 3
 	python3 lut_depth.py $< --top host_slave --from '.' --to '^d_out_pin' --limit 4 --show 3
 
 $(BUILD)/core_regs.json: $(REGS)
